@@ -1,0 +1,28 @@
+// Simulation model of the 256x64 SRAM: one access a cycle, read data one cycle later.
+// +sram_fault makes bit 0 of word 5 read as 0, for the BIST failure test.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:255];
+  logic        fault;
+
+  initial fault = $test$plusargs("sram_fault");
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in] & ~{63'd0, fault && addr_in == 8'd5};
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
