@@ -9,7 +9,10 @@ reference model are written from it. Sizes and timing live in the plan
 All ``link``, ``iopass``, ``scan``, ``mbist`` and ``test_mode`` ports are
 synchronous to ``clk``. All ``ring_`` ports are synchronous to ``ring_clk``.
 ``rst_n``, ``ring_rst_n`` and ``mbist_start`` are asynchronous at the top.
-Every output of the top is driven by a register (through buffers only).
+Every output of the top is driven by a register through buffers, except that
+``rx_ready``, ``tx_valid`` and ``tx_active`` also pass an AND gate that holds
+them low in test mode, so that scan shifting shows no transfer to the link
+layer.
 
 Top-level ports
 ---------------
@@ -107,8 +110,13 @@ the slot's first cycle.
 * A beat offered with ``rx_first`` low in any other cycle is ignored. After a
   reset the block therefore waits for a first beat.
 * ``rx_ready[c]`` is high when the port is enabled, not in memory BIST, not in
-  test mode, has a line for class ``c`` in its pool, has a tracker entry for
-  ``c`` (REQ and RWD only) and this slot does not link a released request.
+  test mode, has a line for class ``c`` in its pool and a free line at all,
+  has a tracker entry for ``c`` and a free entry at all (REQ and RWD only),
+  and this slot does not link a released request.
+* Once the core reset is released, the first cycle of the first slot is the
+  fourth ``clk`` cycle after the synchronized reset reaches the partitions
+  (``spec.rst`` gives the pipeline). A bench should not count on the phase: it
+  should watch ``rx_ready``.
 
 Transmit side
 -------------
@@ -155,7 +163,12 @@ that depends on the port and the clock ratio. It is a one-cycle pulse of
 An access fails (``ring_rsp_error`` = 1, no effect) when its address is not in
 the table below, when it writes a read-only register, when it writes a
 configuration register while the port is enabled, or when it reaches a register
-in the core domain while the core is in reset. It never hangs.
+in the core domain while the core is in reset. It never hangs. The ring node
+sends an access to a core register into the ``clk`` domain only while it sees
+the core out of reset, and fails it at once otherwise. If the core enters reset
+while the access waits, the access fails, and whatever it wrote is cleared by
+that reset. An access cut off by a ring reset gets no response and may already
+have taken effect in the core.
 
 Registers of each port
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -194,19 +207,33 @@ not check these sums; the results of a larger setting are not defined.
 Enabling and disabling a port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writing ENABLE = 1 opens the port: the core copies the configuration,
-``tx_active`` rises, credits count from zero and ``rx_ready`` may rise from the
-next slot. If memory BIST is running, the enable takes effect when the test
-ends. Writing ENABLE = 0 closes it: ``rx_ready`` falls at once, the allocator
-grants nothing more to the port, ``tx_active`` falls 16 cycles later, and
+Writing ENABLE = 1 to a disabled port opens it: the core copies the
+configuration in the cycle of the write, ``tx_active`` and ``alloc_open`` rise
+together on the next edge, the credits returned from the cycle after that are
+counted from zero, and ``rx_ready`` may rise from the next slot. If memory BIST
+is running, the copy is still taken at the write, and the port opens when the
+test ends. Writing ENABLE = 1 to an enabled port changes nothing. Writing
+ENABLE = 0 closes the port: ``rx_ready`` is low from the next slot, the
+allocator grants nothing more to it, ``tx_active`` falls 16 cycles later, and
 lines already queued at this port for other ports still leave.
+
+Reservations hold only for what is taken after an enable. A port that is
+enabled with lines or tracker entries still held under an older configuration
+never overwrites a line, because ``rx_ready`` also needs a free line and entry,
+but its reservations are met only once those have left. To be sure of them,
+change the configuration with the port drained (LINES = 0 and no outstanding
+request).
 
 Memory BIST
 ~~~~~~~~~~~
 
 A start comes from BIST_START or from a rising edge of the top's
 ``mbist_start``. It is refused (REFUSED = 1, DONE = 1, FAIL = 0) unless the
-port is disabled and holds no line. A test runs a March C- algorithm over all
+port is disabled, its ``tx_active`` has fallen and it holds no line. A CTRL
+write that sets both ENABLE and BIST_START is judged on the state before the
+write. A start while a test runs is ignored. The edge detector on
+``mbist_start`` leaves reset as if the pin were high, so a level held through
+a reset starts nothing. A test runs a March C- algorithm over all
 ten SRAMs of the port, which destroys their contents, then sets DONE and, on a
 mismatch, FAIL. While it runs, ``rx_ready`` and ``tx_active`` are low. The
 top's ``mbist_done`` is high when every port shows DONE; ``mbist_fail`` is high
@@ -235,14 +262,23 @@ Reset           Effect of that reset alone                                     M
 
 No port takes a transfer while the logic behind it is in reset:
 ``rx_ready`` is low during a core reset and until the port is enabled, and
-``ring_req_ready`` is low during a ring reset. Both resets may be asserted
-together, in any order.
+``ring_req_ready`` is low during a ring reset. ``rx_ready``, ``tx_active`` and
+the ``tx`` outputs are low from the third ``clk`` edge after ``rst_n`` falls;
+``ring_req_ready`` is low from the third ``ring_clk`` edge after
+``ring_rst_n`` falls. After a reset rises, its domain leaves reset on the
+fourth edge of its clock. Both resets may be asserted together, in any order.
+
+The pass-through stage has no reset. Its outputs are defined once
+``iopass_in_valid`` has been driven to a known value for four cycles.
 
 Ordering and contention outcomes
 --------------------------------
 
 The rules below say what a user sees where two requests meet on one address or
-one resource.
+one resource. The host map must send each host's completions to the port where
+that host's requests arrive, because the tracker of that port frees a request's
+entry only when its completion leaves there. A completion sent elsewhere is
+delivered, but the request's entry stays held until a core reset.
 
 ==========================================================  ==============================================
 Case                                                        Outcome
@@ -262,7 +298,7 @@ NDR and DRS to one host                                     not ordered with eac
 Flits of different classes                                  not ordered; separate queues, pools and credits
 Two sources ready for one destination in a slot             one is granted, by rotating priority
 A completion matching no tracker entry                      forwarded, and UNMATCHED counts it
-A REQ with ``rx_nocpl``                                     its tracker entry is freed when it leaves
+A REQ with ``rx_nocpl``                                     its tracker entry is freed when it is granted
 ==========================================================  ==============================================
 
 Tags must be unique per host among that host's outstanding requests at one

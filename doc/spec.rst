@@ -141,14 +141,18 @@ releasing    1      the completion has left, waiters are still being linked
 host         4
 tag          16
 line         40     the line address
+has_waiters  1      the list below is not empty
 head, tail   6+6    the list of requests waiting on this write
 next         6      the next request in the list this request waits in
 waiting      1      the request waits in some list
+nocpl        1      a REQ that gets no completion
 ===========  =====  ==========================================================
 
 The tracker SRAM (``fakeram7_64x28``, one word an entry) holds what is needed
 only to link a released waiter: destination (3), class (1), store line (8),
-``k`` (1), pool bit (1), nocpl (1).
+``k`` (1) and pool bit (1). It is written on the even edge after admission and
+read on an odd edge for a release, so a request appended to a list in cycle
+``t`` can be released from cycle ``t+2`` on.
 
 *Admission.* A REQ or RWD from host ``h`` to address ``a`` is compared with
 every entry that is valid, a write, youngest, of host ``h`` and address
@@ -161,17 +165,23 @@ releasing state, and a matching request joins the end of its list, so it
 leaves after the requests already held there.
 
 *Completion lookup.* A completion in the ``xbar_in`` register is compared by
-(host, tag) with every valid, sent entry. A match with no waiters frees the
-entry; a match with waiters puts it in the releasing state. No match counts
-in UNMATCHED, and the completion is sent all the same. The lookup is one cycle
-(tag compare, match select, list update).
+(host, tag) with every valid, sent entry that is not releasing (a releasing
+entry has had its completion, and the host may already reuse the tag). A match
+with no waiters frees the entry; a match with waiters puts it in the releasing
+state. No match counts in UNMATCHED, and the completion is sent all the same.
+The lookup is one cycle (tag compare, match select, list update). Lookups fall
+in phase 0 and admissions in phase 1, so an entry freed by a lookup is already
+out of the next compare.
 
-*Release.* Each slot the release unit takes the lowest releasing entry, reads
-the tracker SRAM word of the first request in its list, and links that
-request in the next slot. That slot takes no first beat (``rx_ready`` low), so
-the descriptor SRAM sees one write a slot. A releasing entry whose list is
-empty is freed. Each entry has its own list, so a burst of completions that
-releases many waiters at once overflows nothing: they wait in their lists.
+*Release.* In phase 1 of each slot the release unit takes the lowest
+releasing entry, pops the first request of its list, reads that request's
+tracker SRAM word, and links the request in the next slot. That slot takes no
+first beat (``rx_ready`` low), so the descriptor SRAM sees one write a slot.
+The entry is freed in the cycle that its last waiter is popped, unless a
+request is appended in the same cycle: the list then holds just the new
+request and the entry stays. Each entry has its own list, so a burst of
+completions that releases many waiters at once overflows nothing: they wait
+in their lists.
 
 *Dequeue.* When a request is granted, its host, tag and address are read from
 its entry and sent with the flit, and ``sent`` is set. A REQ with ``nocpl``
@@ -182,9 +192,13 @@ Credit pools
 
 Lines are given out per class from a reserved count and a shared pool, and
 tracker entries per request class from a reserved count and a shared part
-(TRACKER_ENTRIES minus both reservations). Both are set over the ring. The
+(TRACKER_ENTRIES minus both reservations). Reservations are counts, not
+ranges of indices. Both are set over the ring and copied at enable. The
 reserved part keeps completions flowing when requests fill the shared pool,
-and keeps one stalled request class from taking every tracker entry.
+and keeps one stalled request class from taking every tracker entry. Each
+flit returns its line and entry to the pool that it took them from, and
+``rx_ready`` also requires a free line and entry in absolute terms, so a
+change of configuration with lines still held can't overdraw the store.
 
 Egress
 ~~~~~~
@@ -193,9 +207,12 @@ The grant register takes the allocator's grant (E4). The store read, the head
 refill and the tracker read for the request header follow. The ``xbar_out``
 register holds the outgoing beat. On the destination side, the ``xbar_in``
 register drives the transmit port and feeds the completion lookup. Returned
-credits pass through an input register to ``alloc_credit`` while the port is
-open. ``alloc_open`` and ``tx_active`` follow the port enable, BIST and reset
-as ``interface.rst`` says, with the 16-cycle drain after a disable.
+credits pass through an input register to ``alloc_credit`` while
+``tx_active`` is high. ``alloc_open`` and ``tx_active`` rise on the same edge;
+the allocator registers ``alloc_open`` and ``alloc_credit`` alike, and a
+credit takes one cycle more than the open to reach it, so the first credits
+after an enable are never cleared. ``alloc_open`` falls at once on a disable
+and ``tx_active`` 16 cycles later, after every granted flit has left.
 
 Pass-through stage
 ~~~~~~~~~~~~~~~~~~
@@ -215,8 +232,17 @@ registers are read and written at once. A core register is reached through a
 four-phase handshake (req, ack) with two-flop synchronizers on each side; the
 request fields are stable while req is high, and the read data while ack is
 high. The ring side watches the core reset state through its own
-synchronizer and ends a waiting access with an error when the core is in
-reset, so an access never hangs.
+synchronizer. It raises req only while it sees the core out of reset (it
+fails the access at once otherwise), and it ends a waiting access with an
+error when it sees the core go into reset, so an access never hangs. The
+minimum core reset of 4 ``ring_clk`` cycles lets the ring side see every core
+reset and lower req before the core leaves it, so the core never performs a
+stale request after a reset.
+
+The configuration registers live in the ring domain. The core copies them in
+the cycle of the ENABLE write, while the ring node holds them stable (no
+configuration write is accepted during an access), and applies the copy when
+the port opens.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -224,8 +250,9 @@ Memory BIST
 One March C- controller runs all ten SRAMs of the port at once on ``clk``:
 write 0 up; read 0 and write 1 up; read 1 and write 0 up; read 0 and write 1
 down; read 1 and write 0 down; read 0. The 64x28 SRAM uses the low six
-address bits and is finished early. A start is refused unless the port is
-disabled and holds no line, and while a test runs the port stays closed.
+address bits and is skipped above them. A start is refused unless the port is
+disabled, ``tx_active`` has fallen (so no granted flit is still arriving) and
+no line is held, and while a test runs the port stays closed.
 
 Top units
 ---------
@@ -236,9 +263,11 @@ Crossbar
 Each source's 320-bit bus is registered beside its partition (input stage),
 runs along the spine, and is selected by an 8:1 multiplexer and registered
 beside each destination (output stage). The select of each output stage is
-the grant of that destination, delayed to meet the flit. The output stage's
-valid is the selected source's valid, so a destination with no grant sends
-nothing.
+the grant of that destination, one-hot and delayed to meet the flit; it is
+all zero in a slot with no grant for that destination. The output stage's
+valid is the selected source's valid ANDed with that delayed grant, so a
+destination with no grant sends nothing even when a source's bus carries a
+flit for another destination.
 
 Egress allocator
 ~~~~~~~~~~~~~~~~
@@ -249,10 +278,14 @@ and clears the counts of a destination whose ``alloc_open`` is low. Once a
 slot it matches sources to destinations: destination ``d`` may take source
 ``s`` in class ``c`` when ``s`` shows a depth for (``d``, ``c``), ``d`` has a
 credit of ``c`` and is open. A queue granted in the previous slot needs a
-depth of two, because the depth is one slot old when read. Destinations are
-served in rotating order, and each takes the first free source in its own
-rotating order; a class is picked in rotating order too. A grant debits the
-credit at once.
+depth of two, because the depth is one slot old when read. The match is one
+round of request, grant and accept, computed in parallel within one cycle:
+each destination grants one requesting source from its rotating pointer, each
+source accepts one granting destination from its own rotating pointer, and a
+class is picked in rotating order. Pointers move past the chosen one only on
+an accepted grant. A grant debits the credit at once. One round is not always
+a maximum matching, but with one source for each destination, as in the
+sustained workload, every slot is granted.
 
 Ring master
 ~~~~~~~~~~~
@@ -269,7 +302,8 @@ asynchronous reset, then sent to every partition and top unit through pipeline
 flops of equal depth, so all units leave reset on the same edge. In
 ``test_mode`` the synchronizer is bypassed, so the tester drives the resets
 directly. The top's ``mbist_start`` is synchronized and its rising edge sent to
-every port as a one-cycle pulse.
+every port as a one-cycle pulse; the edge detector resets to 1, so a level
+held through a reset starts nothing.
 
 Every flop outside the synchronizers is a scan flop. Chains are stitched by
 location after the first placement, one clock domain each, at most about

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second reading of the
+plan added five cases (R2-1 to R2-5), and the specification as written was
+reviewed the same way (S-n rows). Each row gives the failing case, its
+severity, the fix that the specification now carries, and the bench run,
+assertion or flow run that covers it. Bench runs are named by their plusargs
+(``test=hazard``).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An RWD from P0 to P4 reaches the device with no line address, because
+       neither the descriptor nor the crossbar bus carried it.
+     - serious
+     - The descriptor holds the tracker entry; host, tag and address are read
+       from it at dequeue; the crossbar bus is 320 bits and carries the address.
+     - every bench run (scoreboard compares the tx address with the rx address)
+   * - DR-2
+     - The allocator grants a queue again from a one-slot-old empty flag, debits
+       a tx credit and finds no line; the credit never returns.
+     - serious
+     - Depth saturating at two; a queue granted in the previous slot is granted
+       again only on a depth of two.
+     - ``test=exhaust``; allocator and queue assertions; message model
+   * - DR-3
+     - A first beat taken in the slot's second cycle, or a gap between the
+       beats, breaks the bank schedule or returns stale data.
+     - serious
+     - ``rx_ready`` only in the slot's first cycle; the second beat follows in
+       the next cycle; ``rx_first`` marks first beats.
+     - ``test=latency``; bank assertion
+   * - DR-4
+     - A dequeue needs the head's descriptor before the store read, so a line
+       takes 13 or 14 cycles.
+     - serious
+     - Head fields in flops, refilled by the dequeue's read; the store read
+       needs no descriptor access.
+     - ``test=latency`` (``FIGURE latency_cycles``)
+   * - DR-5
+     - A released waiter and a new arrival both need the descriptor SRAM's one
+       write in a slot.
+     - serious
+     - A slot that links a released waiter takes no first beat.
+     - ``test=hazard`` (alternating W and R of one line); descriptor
+       assertion
+   * - DR-6
+     - A completion frees an entry in the cycle that a request matches it, and
+       the request waits forever.
+     - serious
+     - Completion lookups are in phase 0 and admissions in phase 1; an entry
+       freed is out of the next compare, and an entry with waiters stays in it.
+     - ``test=hazard``; tracker model
+   * - DR-7
+     - A read behind two writes to one line matches the older write and reads
+       before the second write.
+     - serious
+     - Only the youngest write of a host to a line matches.
+     - ``test=hazard``; tracker model
+   * - DR-8
+     - The pass-through stage repeats its last beat when valid falls, and drops
+       beats in a core reset.
+     - serious
+     - Only the data is clock gated; valid is a plain flop; the stage has no
+       reset.
+     - ``test=reset_core`` and every run (pass-through checker)
+   * - DR-9
+     - A core reset alone loses the link layer's credits and leaves a second
+       beat parsed as a header.
+     - serious
+     - ``tx_active`` low in reset and until enabled; credits restart at its
+       rising edge; ``rx_first`` marks first beats.
+     - ``test=reset_core``
+   * - DR-10
+     - A core reset wipes the configuration and the ports reopen with the
+       reset host map.
+     - serious
+     - Configuration lives in the ring domain; the enable is cleared by the
+       core reset; a sticky status bit shows the reset.
+     - ``test=reset_core``, ``test=ring``
+   * - DR-11
+     - One stalled request class takes every tracker entry.
+     - moderate
+     - Entries reserved per request class plus a shared part.
+     - ``test=exhaust``
+   * - DR-12
+     - The partition outline can't hold the SRAM column and the layout growth.
+     - serious
+     - Outline sized from the first synthesis at 52% utilization.
+     - partition floorplan run, ``scripts/check_floorplan.tcl``
+   * - DR-13
+     - A BIST start overwrites a live store.
+     - moderate
+     - A start is refused unless the port is disabled and holds no line.
+     - ``test=mbist``
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Disabling and re-enabling a port without a reset doubles its transmit
+       credits in the allocator, and flits are lost.
+     - serious
+     - ``alloc_open`` per port; the allocator grants nothing to a closed port
+       and holds its counts at zero; ``tx_active`` falls after a 16-cycle
+       drain and credits count from zero when it rises.
+     - ``test=ring``; message model
+   * - R2-2
+     - A burst of completions releases more waiters than a small release queue
+       holds, and the dropped requests never leave.
+     - serious
+     - Each tracker entry keeps its own waiter list; nothing is queued
+       elsewhere.
+     - ``test=hazard`` (12 writes, three reads each)
+   * - R2-3
+     - A request that gets no completion (MemSpecRd) holds its tracker entry
+       forever.
+     - serious
+     - ``rx_nocpl`` header bit; such a request frees its entry when it leaves.
+     - ``test=hazard``
+   * - R2-4
+     - A port is enabled while memory BIST overwrites its SRAMs.
+     - serious
+     - BIST holds ``rx_ready`` and ``tx_active`` low; an enable takes effect
+       when the test ends.
+     - ``test=mbist``
+   * - R2-5
+     - A read that arrives as a write completes overtakes an older read that
+       waits on that write.
+     - serious
+     - An entry that completes with waiters stays in the admission compare in a
+       releasing state; a matching request joins the end of its list.
+     - ``test=hazard``; tracker model
