@@ -153,3 +153,150 @@ Second reading of the plan
      - An entry that completes with waiters stays in the admission compare in a
        releasing state; a matching request joins the end of its list.
      - ``test=hazard``; tracker model
+
+Review of the specification
+---------------------------
+
+The specification changed the plan in places (grant registered at the
+partition, ``xbar_in`` driving the transmit port, waiter lists per entry,
+configuration in the ring domain), so it was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - Source 0 goes to port 2 in one slot and to port 5 in the next; output
+       stage 2 keeps its select and sends a copy of the flit for port 5.
+     - serious
+     - Output valid is the selected valid ANDed with the delayed grant; the
+       select is all zero without a grant.
+     - every bench run (no duplicate); ``test=random``
+   * - S-2
+     - The release unit pops the last waiter of W while a new request joins W's
+       list in the same cycle; the list looks empty, W is freed, and the new
+       request waits forever.
+     - serious
+     - The merge is stated: the list then holds the new request and W stays.
+     - ``test=hazard``; tracker unit bench; tracker model
+   * - S-3
+     - A port re-enabled with 208 lines held under a new, larger reservation
+       sees 240 free lines against 48 and overwrites a line.
+     - serious
+     - ``rx_ready`` also needs a free line and entry in absolute terms;
+       reservations hold for what is taken after the enable.
+     - ``test=ring``
+   * - S-4
+     - A releasing entry still answers lookups, so a reused tag matches twice
+       and an entry leaks.
+     - serious
+     - Releasing entries are out of the lookup; an entry is freed when its last
+       waiter is popped.
+     - ``test=hazard``
+   * - S-5
+     - A nocpl dequeue and a release both need the tracker SRAM on one edge.
+     - moderate
+     - nocpl is a tracker flop.
+     - ``test=hazard``
+   * - S-6
+     - BIST starts inside the 16-cycle drain and a granted flit arrives during
+       the test.
+     - moderate
+     - A start also needs ``tx_active`` low; CTRL with both bits is judged on
+       the state before the write.
+     - ``test=mbist``
+   * - S-7
+     - Link outputs held low in test mode can't come straight from a scan flop.
+     - moderate
+     - An AND gate after the register, stated in the interface.
+     - scan shift simulation
+   * - S-8
+     - A configuration copy taken when BIST ends is an unsynchronized
+       multi-bit crossing.
+     - moderate
+     - The copy is taken at the ENABLE write, inside the ring handshake, and
+       applied when the port opens.
+     - ``test=mbist``; crossings check
+   * - S-9
+     - An access started as a core reset ends can report an error after the
+       write took effect.
+     - moderate
+     - The ring side raises req only while it sees the core out of reset;
+       a reset during an access clears what it wrote.
+     - ``test=reset_core``, ``test=reset_ring``
+   * - S-10
+     - The allocator clears a destination's count after its first returned
+       credit, and a class with one buffer never moves.
+     - moderate
+     - ``alloc_open`` and ``tx_active`` rise together and the credit path is
+       one cycle longer than the open path.
+     - ``test=ring``, ``test=exhaust``
+   * - S-11
+     - A host mapped to the wrong port leaks tracker entries.
+     - moderate
+     - Stated as a rule of use in the interface; no hardware check.
+     - none (a rule of use)
+   * - S-12
+     - The spine's 2,560 crossbar wires do not fit a 10 um channel.
+     - moderate
+     - The spine is a placement region of the top's own logic, not a
+       channel; the channels between partitions and to the die edge are 8 um.
+       The spine's width is derived in the top floorplan section.
+     - top floorplan run
+   * - S-13
+     - No port budgets for the partition.
+     - moderate
+     - Partition budgets section.
+     - ``signoff run --early`` at both levels
+   * - S-14
+     - A sequential allocator match needs 40 to 55 gate levels in one cycle.
+     - moderate
+     - One parallel round of request, grant and accept.
+     - top placement timing
+   * - S-15
+     - The delay from a reset edge to the ports going low is not stated.
+     - moderate
+     - Stated in the interface (third edge after assertion, fourth after
+       release).
+     - ``test=reset_core``, ``test=reset_ring``
+   * - S-16
+     - Seven chains can't stay near 1,000 flops when a partition holds about
+       8,000.
+     - minor
+     - Chain count set from the synthesized flop count.
+     - ``scripts/check_floorplan.tcl``
+   * - S-17
+     - With 64 entries a 6-bit list pointer has no empty code.
+     - minor
+     - A has_waiters bit.
+     - tracker unit bench
+   * - S-18
+     - The two documents free a nocpl entry at different times.
+     - minor
+     - At grant, in both.
+     - ``test=hazard``
+   * - S-19
+     - CTRL write corner cases were undefined.
+     - minor
+     - Stated in the interface.
+     - ``test=ring``
+   * - S-20
+     - A level held on ``mbist_start`` through a reset starts BIST.
+     - minor
+     - The edge detector resets to 1.
+     - ``test=mbist``
+   * - S-21
+     - The pass-through valid is unknown after power-up.
+     - minor
+     - Stated as a requirement on the input.
+     - none (a rule of use)
+   * - S-22
+     - The store SRAM is named unlike the other two.
+     - minor
+     - None: these are the kit's names.
+     - none
