@@ -4,7 +4,7 @@ design = "designs/psb_port.json"
 patience = 3
 
 [files]
-synth = "build/psb_port/synth.v"
+synth = "build/psb_port/synth/synth.v"
 def = "build/psb_port/final.def"
 gds = "build/psb_port/final.gds"
 

@@ -1,0 +1,91 @@
+# Libraries, corners and wire values shared by every stage
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libs $platform/lib/NLDM
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build $::env(BUILD_DIR)
+set macros {fakeram_256x64 fakeram7_256x34 fakeram7_64x28}
+
+# Partition signals route on M2 to M6 (the top owns M7 and up), clocks on M4 to M6
+set signal_layers M2-M6
+set clock_layers M4-M6
+set_thread_count $::env(THREADS)
+
+# Setup at SS (0.63 V, 100 C), hold at FF
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            read_liberty -corner $corner $libs/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+    }
+    # The SRAMs have a typical view only; the constraints derate it
+    foreach macro $macros {
+        read_liberty -corner $corner $libs/$macro.lib
+    }
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Load a saved stage, or the netlist for the first one
+proc load_stage {name} {
+    global build root
+    if {$name eq "netlist"} {
+        read_verilog $build/synth/synth.v
+        link_design $::env(DESIGN)
+    } else {
+        read_db $build/$name.odb
+    }
+    read_sdc $root/constraints/$::env(DESIGN).sdc
+    source $::platform/setRC.tcl
+    if {$name ne "netlist"} {
+        set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    }
+
+    # The platform's bars, scan flops other than LVT, and plain flops, so that no repair turns
+    # a scan flop back into one; instantiated clock gates stay as they are
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* SDF*_R SDF*_SL *DFF*_R *DFF*_SL}
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}
+
+# Slack, area and threshold mix of a stage, into reports/NAME.txt
+proc report_stage {name} {
+    global build
+    file mkdir $build/reports
+    set report $build/reports/$name.txt
+    set counts {L 0 R 0 SL 0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+    set slvt [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]
+    set setup [worst_slack -max -corner ss]
+    set hold [worst_slack -min -corner ff]
+
+    set out [open $report w]
+    puts $out "stage $name"
+    puts $out [format "setup WNS %.1f ps  TNS %.1f ps (ss)" $setup [total_negative_slack -max -corner ss]]
+    puts $out [format "hold WNS %.1f ps  TNS %.1f ps (ff)" $hold [total_negative_slack -min -corner ff]]
+    puts $out [format "cells %d  LVT %d  RVT %d  SLVT %d (%.1f%%)" $cells \
+        [dict get $counts L] [dict get $counts R] [dict get $counts SL] $slvt]
+    close $out
+    report_design_area >> $report
+    report_checks -path_delay max -corner ss -group_path_count 10 -format end >> $report
+    report_checks -path_delay max -corner ss -digits 1 >> $report
+    report_checks -path_delay min -corner ff -digits 1 >> $report
+    puts [exec cat $report | head -5]
+}

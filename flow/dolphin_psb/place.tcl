@@ -1,0 +1,45 @@
+# dolphin_psb placement, in two saved steps (STEP): global, detail
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] views.tcl]
+
+switch $::env(STEP) {
+    global {
+        load_stage 2_pdn
+        set_routing_layers -signal M2-M7 -clock M4-M7
+
+        # Port buffers first, so that the placer puts them beside their pins in the edge channels
+        buffer_ports
+
+        global_placement -timing_driven -density 0.6
+
+        # The spine regions guide the global placement alone. Repair buffers join no group, and
+        # with the spine fenced from end to end the legalizer would push them out into the channels.
+        set block [ord::get_db_block]
+        foreach group [$block getGroups] {
+            odb::dbGroup_destroy $group
+        }
+        foreach region [$block getRegions] {
+            odb::dbRegion_destroy $region
+        }
+        save_stage 3_global_place
+    }
+
+    detail {
+        load_stage 3_global_place
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        estimate_parasitics -placement
+
+        # Slew, load and fan-out first, then setup at SS against the partitions' views; hold
+        # waits for the clock tree
+        repair_design
+        detailed_placement
+        estimate_parasitics -placement
+        repair_timing -setup
+        detailed_placement
+        check_placement
+
+        estimate_parasitics -placement
+        report_stage 4_place
+        save_stage 4_place
+    }
+}
