@@ -1,0 +1,6 @@
+-Irtl
+rtl/psb_pkg.sv
+sim/fakeram7_64x28.sv
+rtl/psb_sram_64x28.sv
+rtl/psb_tracker.sv
+tb/unit/psb_tracker_tb.sv
