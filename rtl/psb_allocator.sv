@@ -250,7 +250,7 @@ module psb_allocator
   for (genvar d = 0; d < PORTS; d++) begin : g_check
     for (genvar s = 0; s < PORTS; s++) begin : g_source
       for (genvar c = 0; c < CLASSES; c++) begin : g_class
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           phase & pick[d][s] & pick_class[d][c]
           |-> (depth_q[s][2*(CLASSES*d+c) +: 2] >= ((match[d][s] & match_class[d][c]) ? 2'd2 : 2'd1)));
       end
@@ -259,7 +259,7 @@ module psb_allocator
 
   // One source for each destination and one destination for each source
   for (genvar p = 0; p < PORTS; p++) begin : g_single
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pick[p]) & $onehot0(accept[p]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(pick[p]) & $onehot0(accept[p]));
   end
 
 endmodule

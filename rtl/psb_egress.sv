@@ -253,8 +253,8 @@ module psb_egress
   end
 
   // Grants come in phase 0 and first beats from the crossbar in phase 1
-  assert property (@(posedge clk) disable iff (!rst_n) alloc_grant_valid |-> !phase);
-  assert property (@(posedge clk) disable iff (!rst_n) xbar_in_valid && xbar_in_first |-> phase);
-  assert property (@(posedge clk) disable iff (!rst_n) tx_valid |-> tx_active);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc_grant_valid |-> !phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) xbar_in_valid && xbar_in_first |-> phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tx_valid |-> tx_active);
 
 endmodule

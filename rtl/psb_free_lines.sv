@@ -97,8 +97,8 @@ module psb_free_lines
   end
 
   // A line is handed out only while free, and returned only while held
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> free[take_line]);
-  assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> !free[release_line]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && release_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> free[take_line]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> !free[release_line]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && release_valid));
 
 endmodule

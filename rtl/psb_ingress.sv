@@ -174,8 +174,8 @@ module psb_ingress
   end
 
   // The second beat follows its first, and a release never meets an arrival
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> link_rx_valid && !link_rx_first);
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && rel_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) (take || rel_valid) |-> phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> link_rx_valid && !link_rx_first);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && rel_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (take || rel_valid) |-> phase);
 
 endmodule

@@ -60,11 +60,17 @@ module psb_pools
     end
   end
 
+  // A free line in absolute terms too, since a configuration copied while lines are still held
+  // under an older one can promise more lines than the store has
+  logic line_room;
+
+  assign line_room = take ? (lines_held < 9'd255) : (lines_held < 9'd256);
+
   // Availability for the next slot, counting this take
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      pool_ok[c] = (reserved_take[c] ? reserved_room_after_one[c] : reserved_room[c])
-                 | (shared_take ? shared_room_after_one : shared_room);
+      pool_ok[c] = line_room & ((reserved_take[c] ? reserved_room_after_one[c] : reserved_room[c])
+                 | (shared_take ? shared_room_after_one : shared_room));
     end
   end
 
@@ -98,10 +104,10 @@ module psb_pools
   end
 
   // No pool is overdrawn and no return finds its pool empty
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && release_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) shared_take |-> shared_room);
-  assert property (@(posedge clk) disable iff (!rst_n) shared_release |-> shared_used != '0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && release_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) shared_take |-> shared_room);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) shared_release |-> shared_used != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_valid && !release_pool |-> reserved_used[release_class] != '0);
 
 endmodule

@@ -5,7 +5,7 @@
 module psb_port
   import psb_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 48
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -283,7 +283,7 @@ module psb_port
     .rst_n            (rst_n),
     .start_ring       (bist_start),
     .start_pin        (mbist_start),
-    .allowed          (~core_enabled & (lines_held == '0) & ~take),
+    .allowed          (~core_enabled & ~tx_active & (lines_held == '0) & ~take),
     .busy             (bist_busy),
     .done             (mbist_done),
     .fail             (mbist_fail),
@@ -383,6 +383,7 @@ module psb_port
     .clk           (clk),
     .rst_n         (rst_n),
     .phase         (phase),
+    .scan_en       (scan_en),
     .cfg_rsv_req   (track_rsv_req),
     .cfg_rsv_rwd   (track_rsv_rwd),
     .avail_req     (avail_req),

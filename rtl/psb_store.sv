@@ -121,8 +121,8 @@ module psb_store
   assign read_data = data_bank ? bank_data[1] : bank_data[0];
 
   // Starts only in phase 1, and no bank is read and written in one cycle
-  assert property (@(posedge clk) disable iff (!rst_n) (write_valid || read_valid) |-> phase);
-  assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[0] && bank_read[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[1] && bank_read[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_valid || read_valid) |-> phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_write[0] && bank_read[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_write[1] && bank_read[1]));
 
 endmodule

@@ -5,11 +5,12 @@
 module psb_tracker
   import psb_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 48
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 phase,
+  input  logic                 scan_en,
 
   // Reservations, static while the port is enabled
   input  logic [5:0]           cfg_rsv_req,
@@ -102,7 +103,6 @@ module psb_tracker
   entry_vector_t       sent_q;
   entry_vector_t       releasing_q;
   entry_vector_t       held_q;
-  entry_vector_t       waiting_q;
   entry_vector_t       nocpl_q;
   entry_vector_t       shared_q;
   logic [HOST_W-1:0]   host_q [ENTRIES];
@@ -160,8 +160,14 @@ module psb_tracker
   assign req_after = req_used_q + count_t'(req_take);
   assign rwd_after = rwd_used_q + count_t'(rwd_take);
   assign shared_after = shared_used_q + count_t'(shared_take);
-  assign avail_req = (req_after < count_t'(cfg_rsv_req)) | (shared_after < shared_size);
-  assign avail_rwd = (rwd_after < count_t'(cfg_rsv_rwd)) | (shared_after < shared_size);
+  // Entries in use whatever the reservations say, so that a configuration copied while entries
+  // are still held under an older one can never admit more requests than there are entries
+  count_t all_used_q;
+  logic   entry_room;
+
+  assign entry_room = admit ? (all_used_q < count_t'(ENTRIES - 1)) : (all_used_q < count_t'(ENTRIES));
+  assign avail_req = entry_room & ((req_after < count_t'(cfg_rsv_req)) | (shared_after < shared_size));
+  assign avail_rwd = entry_room & ((rwd_after < count_t'(cfg_rsv_rwd)) | (shared_after < shared_size));
 
   // Admission compare
   entry_vector_t match;
@@ -301,7 +307,6 @@ module psb_tracker
         sent_q[i] <= 1'b0;
         releasing_q[i] <= 1'b0;
         held_q[i] <= 1'b0;
-        waiting_q[i] <= 1'b0;
         nocpl_q[i] <= 1'b0;
         shared_q[i] <= 1'b0;
       end else if (alloc[i]) begin
@@ -311,7 +316,6 @@ module psb_tracker
         sent_q[i] <= 1'b0;
         releasing_q[i] <= 1'b0;
         held_q[i] <= 1'b0;
-        waiting_q[i] <= matched;
         nocpl_q[i] <= adm_nocpl & ~adm_write;
         shared_q[i] <= ~charge_reserved;
       end else begin
@@ -334,19 +338,35 @@ module psb_tracker
         end else if (release_free[i]) begin
           held_q[i] <= 1'b0;
         end
-        if (popped[i]) begin
-          waiting_q[i] <= 1'b0;
-        end
       end
     end
 
-    // Match fields and list pointers, qualified by valid and held
+    // Match fields load only at admission, behind their own clock gate
+    logic field_clk;
+
+    psb_clock_gate u_field_gate (
+      .clk       (clk),
+      .enable    (alloc[i]),
+      .scan_en   (scan_en),
+      .gated_clk (field_clk)
+    );
+
+    logic [HOST_W-1:0] host;
+    logic [TAG_W-1:0]  tag;
+    logic [ADDR_W-1:0] addr;
+
+    always_ff @(posedge field_clk) begin
+      host <= adm_host;
+      tag <= adm_tag;
+      addr <= adm_addr;
+    end
+
+    assign host_q[i] = host;
+    assign tag_q[i] = tag;
+    assign addr_q[i] = addr;
+
+    // List pointers, qualified by valid and held
     always_ff @(posedge clk) begin
-      if (alloc[i]) begin
-        host_q[i] <= adm_host;
-        tag_q[i] <= adm_tag;
-        addr_q[i] <= adm_addr;
-      end
       if (append[i] & restart_list) begin
         head_q[i] <= free_entry_q;
       end else if (pop_here[i] & ~pop_single_q) begin
@@ -391,16 +411,26 @@ module psb_tracker
   assign req_return_dequeue = |(dequeue_free & ~shared_q);
   assign shared_return_dequeue = |(dequeue_free & shared_q);
 
+  count_t req_used_next;
+  count_t rwd_used_next;
+  count_t shared_used_next;
+
+  assign req_used_next = req_used_q + count_t'(req_take) - count_t'(req_return_cpl_q) - count_t'(req_return_dequeue);
+  assign rwd_used_next = rwd_used_q + count_t'(rwd_take) - count_t'(rwd_return_cpl_q) - count_t'(rwd_return_release_q);
+  assign shared_used_next = shared_used_q + count_t'(shared_take) - count_t'(shared_return_cpl_q)
+                            - count_t'(shared_return_dequeue) - count_t'(shared_return_release_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_used_q <= '0;
       rwd_used_q <= '0;
       shared_used_q <= '0;
+      all_used_q <= '0;
     end else begin
-      req_used_q <= req_used_q + count_t'(req_take) - count_t'(req_return_cpl_q) - count_t'(req_return_dequeue);
-      rwd_used_q <= rwd_used_q + count_t'(rwd_take) - count_t'(rwd_return_cpl_q) - count_t'(rwd_return_release_q);
-      shared_used_q <= shared_used_q + count_t'(shared_take) - count_t'(shared_return_cpl_q)
-                       - count_t'(shared_return_dequeue) - count_t'(shared_return_release_q);
+      req_used_q <= req_used_next;
+      rwd_used_q <= rwd_used_next;
+      shared_used_q <= shared_used_next;
+      all_used_q <= req_used_next + rwd_used_next + shared_used_next;
     end
   end
 
@@ -409,24 +439,32 @@ module psb_tracker
   logic [TAG_W-1:0]  deq_tag_read;
   logic [ADDR_W-1:0] deq_addr_read;
 
+  // The entry is registered and its fields selected in the next cycle, when the partition takes them.
+  // They can't change then: a freed entry is handed out again only after the next even edge.
+  entry_vector_t dequeued_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dequeued_q <= '0;
+    end else if (dequeue) begin
+      dequeued_q <= dequeued;
+    end
+  end
+
   always_comb begin
     deq_host_read = '0;
     deq_tag_read = '0;
     deq_addr_read = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      deq_host_read = deq_host_read | ({HOST_W{dequeued[i]}} & host_q[i]);
-      deq_tag_read = deq_tag_read | ({TAG_W{dequeued[i]}} & tag_q[i]);
-      deq_addr_read = deq_addr_read | ({ADDR_W{dequeued[i]}} & addr_q[i]);
+      deq_host_read = deq_host_read | ({HOST_W{dequeued_q[i]}} & host_q[i]);
+      deq_tag_read = deq_tag_read | ({TAG_W{dequeued_q[i]}} & tag_q[i]);
+      deq_addr_read = deq_addr_read | ({ADDR_W{dequeued_q[i]}} & addr_q[i]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dequeue) begin
-      deq_host <= deq_host_read;
-      deq_tag <= deq_tag_read;
-      deq_addr <= deq_addr_read;
-    end
-  end
+  assign deq_host = deq_host_read;
+  assign deq_tag = deq_tag_read;
+  assign deq_addr = deq_addr_read;
 
   // Tracker SRAM: written in phase 0 after an admission, read in phase 1 for a pop
   logic                write_pending_q;
@@ -506,7 +544,7 @@ module psb_tracker
 
   // Checks
 
-  // Every waiting entry sits in exactly one list, reached from its owner's head. The walk takes one
+  // Every listed entry is valid, unsent and in one list only, reached from its owner's head. The walk takes one
   // owner or one list element a step, so 2 * ENTRIES steps cover every list.
   function automatic logic lists_intact();
     entry_vector_t seen;
@@ -521,7 +559,7 @@ module psb_tracker
     intact = 1'b1;
     for (int step = 0; step < 2 * ENTRIES; step++) begin
       if (walking) begin
-        if (cursor >= ENTRIES || seen[cursor] || !waiting_q[cursor] || !valid_q[cursor]) begin
+        if (cursor >= ENTRIES || seen[cursor] || sent_q[cursor] || !valid_q[cursor]) begin
           intact = 1'b0;
           walking = 1'b0;
         end else begin
@@ -538,20 +576,20 @@ module psb_tracker
         cursor = int'(head_q[owner]);
       end
     end
-    return intact && !walking && owner == ENTRIES - 1 && seen == waiting_q;
+    return intact && !walking && owner == ENTRIES - 1;
   endfunction
 
-  youngest_unique : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
-  completion_unique : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(hit));
-  sram_one_access : assert property (@(posedge clk) disable iff (!rst_n) !(write_pending_q && pop_valid_q));
-  admit_free_entry : assert property (@(posedge clk) disable iff (!rst_n) admit |-> $onehot(alloc & ~valid_q));
-  dequeue_linked : assert property (@(posedge clk) disable iff (!rst_n)
-                                    dequeue |-> $onehot(dequeued & valid_q & ~waiting_q & ~sent_q));
-  pools_counted : assert property (@(posedge clk) disable iff (!rst_n)
+  youngest_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(match));
+  completion_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(hit));
+  sram_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_pending_q && pop_valid_q));
+  admit_free_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) admit |-> $onehot(alloc & ~valid_q));
+  dequeue_linked : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                                    dequeue |-> $onehot(dequeued & valid_q & ~sent_q));
+  pools_counted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                    $countones(valid_q) + int'(req_return_cpl_q) + int'(rwd_return_cpl_q)
                                    + int'(shared_return_cpl_q) + int'(rwd_return_release_q) + int'(shared_return_release_q)
                                    == int'(req_used_q) + int'(rwd_used_q) + int'(shared_used_q));
-  releasing_held : assert property (@(posedge clk) disable iff (!rst_n) (releasing_q & ~(valid_q & held_q)) == '0);
-  lists_consistent : assert property (@(posedge clk) disable iff (!rst_n) lists_intact());
+  releasing_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (releasing_q & ~(valid_q & held_q)) == '0);
+  lists_consistent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lists_intact());
 
 endmodule

@@ -53,6 +53,9 @@ module psb_tracker_tb;
   logic              bist_check;
   logic              bist_expect;
   logic              bist_error;
+  logic              scan_en;
+
+  assign scan_en = 1'b0;
 
   psb_tracker #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
@@ -600,7 +603,7 @@ module psb_tracker_tb;
     if (guard >= DRAIN_SLOTS) begin
       fail("drain did not finish: a request is stranded");
     end
-    if (dut.valid_q !== '0 || dut.waiting_q !== '0 || dut.releasing_q !== '0) begin
+    if (dut.valid_q !== '0 || dut.held_q !== '0 || dut.releasing_q !== '0) begin
       fail("tracker not empty after drain");
     end
     if (dut.req_used_q !== '0 || dut.rwd_used_q !== '0 || dut.shared_used_q !== '0) begin
