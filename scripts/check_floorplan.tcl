@@ -25,7 +25,9 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-verdict utilization [expr {$utilization >= 49 && $utilization <= 56}] [format "%.1f%% (52%% planned, 49 to 56 allowed)" $utilization]
+# The outline is sized for 52% once the block is routed; placement comes in below that by the
+# growth that the floorplan allows for (15%)
+verdict utilization [expr {$utilization >= 44 && $utilization <= 56}] [format "%.1f%% (52%% planned when routed, 44 to 56 allowed at placement)" $utilization]
 
 # SRAMs: orientation with the pins towards the logic, a hard halo of 2 um and a free channel
 # of 6 um on the pin edge

@@ -4,8 +4,10 @@ load_stage netlist
 set here [file dirname [info script]]
 
 # Outline
-# The core holds the cells after the swap to scan flops, 5% for repair during placement, and
-# the SRAMs, at 52% utilization and 1.4 times as tall as wide.
+# The core holds the cells after the swap to scan flops, grown by 15% for repair, the clock tree and
+# the SRAMs' hold buffers (8 to 24% was seen from a scan netlist to a routed block), and the SRAMs,
+# at 52% utilization and 1.4 times as tall as wide. The core is never shorter than the store's
+# column of four SRAMs on their 43.2 um pitch with a halo and two rows at each end.
 set site_width 0.054
 set row_height 0.270
 set cell_area 0.0
@@ -25,9 +27,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set utilization 0.52
-set core_area [expr {(($cell_area + $scan_area) * 1.05 + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / 1.4)}]
-set rows [expr {int(ceil(1.4 * $core_width / $row_height))}]
+set growth 1.15
+set stack_height [expr {3 * 43.2 + 42.0 + 2 * (2.0 + 2 * $row_height)}]
+set core_area [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $utilization}]
+set core_height [expr {max(sqrt($core_area * 1.4), $stack_height)}]
+set core_width [expr {$core_area / $core_height}]
+set rows [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 puts [format "outline: cells %.0f um2, scan %.0f um2, SRAMs %.0f um2, core %.1f x %.1f um" \
     $cell_area $scan_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
