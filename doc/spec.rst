@@ -88,6 +88,14 @@ overdrawn. It is high only if a line of the class's pool is free, for requests
 a tracker entry of its class is free, the port is enabled and not in BIST or
 test mode, and the next slot does not link a released waiter.
 
+The rx payload register loads on every valid beat and the header register
+only on a taken first beat. A completion's destination is looked up in the
+host map as the header is captured (E0). The second beat is written in the
+next cycle without looking at ``rx_valid``; an assertion checks that it is
+there. ``rx_ready`` also needs a free line in absolute terms (below 256 held
+after this slot's take), so a configuration copied while lines are still held
+can never overdraw the store.
+
 Queues and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -117,17 +125,33 @@ take both. Each queue reports a depth of 0, 1 or "2 or more" on
 ``alloc_depth``. Free lines are a 256-bit vector of flops; a line is freed when
 beat 1 of it has been read.
 
+Each queue keeps a depth that saturates at two, not a full count: it drops
+from two to one when the head's next line is the tail. On a refill from the
+descriptor SRAM the new head record is loaded at E6; on a tail bypass at E5.
+The old tail's descriptor is written only when the tail is not also the head,
+because a head's word is never read. The free-line search runs every cycle in
+two stages, the lowest free line in each group of 32 and then the lowest
+group, so a line freed when its beat 1 is read (E6) is written again no earlier
+than cycle 9.
+
 Data store
 ~~~~~~~~~~
 
 Two banks of four ``fakeram_256x64`` SRAMs, each bank 256 bits wide and 256
-lines deep. Each SRAM sits behind the ``psb_sram_256x64`` wrapper.
+lines deep. Each SRAM sits behind the ``psb_sram_256x64`` wrapper. SRAM
+``4b+s`` holds bits ``[64s+63:64s]`` of bank ``b`` and reports on
+``bist_error[4b+s]``; the descriptor SRAM is 8 and the tracker SRAM 9.
 
 Tracker
 ~~~~~~~
 
 The tracker holds the requests that arrived at this port and have not been
-completed: ``TRACKER_ENTRIES`` entries (48; the range 32 to 64 is allowed).
+completed: ``TRACKER_ENTRIES`` entries. The range 32 to 64 is allowed, and the
+entry count moves the partition's size most. The first synthesis gave 29,267
+cells at 48 entries and 24,584 at 32, so we use 32, nearest the planned 25,000
+cells. With 32 entries a host port can keep 32 requests outstanding, which at
+one line every two cycles covers a round trip of 64 cycles (80 ns) at full
+rate.
 These fields are flops, because they are compared every cycle:
 
 ===========  =====  ==========================================================
@@ -187,6 +211,21 @@ in their lists.
 its entry and sent with the flit, and ``sent`` is set. A REQ with ``nocpl``
 frees its entry at that moment.
 
+*Details.* An admission takes the lowest free entry, from a register loaded
+on every even edge, so an entry freed by a lookup in phase 0 can be taken from
+the next slot on. The availability outputs count this cycle's admission but no
+free of the same slot, and need a free entry in absolute terms too, so the
+tracker is never overdrawn and may be one slot late. The release is picked in
+phase 0 from the entries already releasing: a completion looked up in phase 0
+of slot ``s`` pops its first waiter in phase 1 of slot ``s+1``, and the waiter
+is linked in slot ``s+2``. The tracker SRAM word is destination [2:0], write
+[3], line [11:4], bank [12] and pool [13]; the other bits are written as zero.
+A completion that finds only a releasing entry counts as unmatched. The match
+fields of each entry sit behind their own clock gate, which opens only at
+admission. The dequeue header is selected in the cycle after the grant's
+dequeue, from a registered copy of the entry number; the fields can't change
+then, because a freed entry is handed out only after the next even edge.
+
 Credit pools
 ~~~~~~~~~~~~
 
@@ -213,6 +252,14 @@ the allocator registers ``alloc_open`` and ``alloc_credit`` alike, and a
 credit takes one cycle more than the open to reach it, so the first credits
 after an enable are never cleared. ``alloc_open`` falls at once on a disable
 and ``tx_active`` 16 cycles later, after every granted flit has left.
+
+Grants are sampled only in phase 0, and an assertion checks that none comes
+in phase 1. ``xbar_out`` carries the header on both beats, with ``first`` high
+only on beat 0. The ``xbar_in`` header loads on first beats and the payload on
+every valid beat. The completion lookup has its own copy of host and tag, so
+the transmit flops drive only their ports. The credit input register loads
+``link_tx_credit`` gated by ``alloc_open``, which rises with ``tx_active`` and
+falls 16 cycles before it, so a credit counts only while the port is open.
 
 Pass-through stage
 ~~~~~~~~~~~~~~~~~~
@@ -244,6 +291,21 @@ the cycle of the ENABLE write, while the ring node holds them stable (no
 configuration write is accepted during an access), and applies the copy when
 the port opens.
 
+*Details.* A ring-domain register access answers on the next ``ring_clk``
+edge; during a core access the node sends no frame. A response carries data 0
+for a write or an error. Unknown addresses fail at the node. CORE_RESET_SEEN
+is set while the synchronized core reset is 1, and a set wins over a clear in
+the same cycle; when both resets are released together it reads 0, because
+the ring side leaves its reset after it has stopped seeing the core's. The
+core's configuration copy is reset to the interface's reset values by
+``rst_n`` and loaded only on the write that sets ENABLE from 0 to 1, even while
+BIST runs. ``rx_open`` falls in the cycle that ENABLE falls and
+``alloc_open`` one cycle later; ``test_mode`` also holds ``alloc_open`` and
+``tx_active`` low. An enable written during the 16-cycle drain waits until
+``tx_active`` has fallen, so every reopen is a rising edge of ``tx_active``. A
+write to UNMATCHED clears it, and a completion counted in the same cycle still
+counts (the counter then reads 1).
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -253,6 +315,11 @@ down; read 1 and write 0 down; read 0. The 64x28 SRAM uses the low six
 address bits and is skipped above them. A start is refused unless the port is
 disabled, ``tx_active`` has fallen (so no granted flit is still arriving) and
 no line is held, and while a test runs the port stays closed.
+
+*Details.* A start during a run is ignored. The last element (read 0) runs
+upward. DONE comes two cycles after the last read, and FAIL gathers errors
+over the whole run. The start is also refused in the cycle after a first beat
+is taken, because that flit's line is charged only at the end of that cycle.
 
 Top units
 ---------
@@ -283,7 +350,10 @@ round of request, grant and accept, computed in parallel within one cycle:
 each destination grants one requesting source from its rotating pointer, each
 source accepts one granting destination from its own rotating pointer, and a
 class is picked in rotating order. Pointers move past the chosen one only on
-an accepted grant. A grant debits the credit at once. One round is not always
+an accepted grant, in the phase 0 after the match, so they stay off the match
+path; the credit is debited then too. Each destination's crossbar select is
+its one-hot match delayed by two slots. ``alloc_grant_valid`` is a one-cycle
+pulse from E3 to E4, and dest and class are held for the slot. A grant debits the credit at once. One round is not always
 a maximum matching, but with one source for each destination, as in the
 sustained workload, every slot is granted.
 
@@ -298,8 +368,12 @@ Resets and test
 ~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``ring_rst_n`` are each synchronized by two flops with an
-asynchronous reset, then sent to every partition and top unit through pipeline
-flops of equal depth, so all units leave reset on the same edge. In
+asynchronous reset, then sent to every partition and top unit through two
+pipeline flops, a separate pipeline for each partition and for the top in each
+domain, so all units leave reset on the fourth edge after release. The phase
+flops reset to 0 and toggle every cycle. The data synchronizers (``psb_sync``)
+have no reset: each one's input comes from a flop reset in its own domain, and
+the minimum reset lengths flush them. In
 ``test_mode`` the synchronizer is bypassed, so the tester drives the resets
 directly. The top's ``mbist_start`` is synchronized and its rising edge sent to
 every port as a one-cycle pulse; the edge detector resets to 1, so a level
@@ -313,3 +387,49 @@ all. Chains may invert, because ASAP7's scan flops have only QN.
 
 Clock gates use the ASAP7 integrated clock gate (``ICGx*``) behind the
 ``psb_clock_gate`` wrapper, with ``scan_en`` on the test enable.
+
+Partition budgets
+-----------------
+
+The specification gives port budgets only at the top level (450 ps for the
+link layer, 600 ps for the pass-through bus, 5 ns for the ring). Inside the
+top, every path across a partition boundary is a register, a buffer and a
+short wire on one side, so we split the 1250 ps period at each partition port
+as below. A budget is the delay outside the partition, counted from the mean
+clock arrival at the partition's registers; the rest of the period belongs to
+the partition.
+
+==========================================  =====  ========  =====================================================
+Ports                                        Dir    Budget    Reason
+==========================================  =====  ========  =====================================================
+``link_*``                                   in,    500 ps    the top's 450 ps at the die edge, plus 50 ps for the
+                                             out              buffer and the wire across the outer channel
+``xbar_in_*``                                in     350 ps    the crossbar output stage beside the destination
+                                                              drives a short wire into the ``xbar_in`` register
+``xbar_out_*``                               out    400 ps    the crossbar input stage sits beside the source
+``alloc_grant_*``                            in     700 ps    a wire of up to about 300 um from the allocator in
+                                                              the middle of the spine; it ends on the grant
+                                                              register at the partition edge (E4)
+``alloc_depth``, ``alloc_credit``,           out    700 ps    registered in the partition and carried to the
+``alloc_open``                                                allocator over the same distance
+``iopass_in_*``, ``iopass_out_*``            in,    550 ps    partition to partition through an 8 um channel;
+                                             out              550 ps each way leaves the channel and skew 150 ps
+``rst_n``, ``mbist_start``                   in     500 ps    from the top's reset pipeline and BIST pulse, spread
+                                                              over the die
+``mbist_done``, ``mbist_fail``               out    500 ps    gathered in the top from all eight ports
+``test_mode``, ``scan_en``                   in     500 ps    held by case analysis in sign-off, timed in layout
+``scan_in``, ``scan_out`` 0 to 6             in,    500 ps    on ``clk``
+                                             out
+``ring_*``, ``ring_rst_n``,                  in,    3000 ps   on ``ring_clk`` (10 ns); ring frames are registered
+``scan_in[7]``, ``scan_out[7]``              out              in every node, so each hop is one short wire
+``port_id``                                  in     3000 ps   a strap tied at the top that never toggles; only the
+                                                              ring node reads it, so it is timed on ``ring_clk``
+==========================================  =====  ========  =====================================================
+
+The crossings between ``clk`` and ``ring_clk`` inside the partition are
+bounded to one core period (1250 ps, clock latency left out) and have no hold
+check. Each is safe for its own reason: req, ack, the core reset state and the
+enable pass two-flop ``psb_sync`` synchronizers; the request fields are held
+from before req rises until ack has fallen, and the read data while ack is
+high; the configuration can be written only while the port is disabled and is
+copied by the core only at the enable.

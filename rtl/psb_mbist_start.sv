@@ -12,7 +12,6 @@ module psb_mbist_start (
 
   psb_sync u_sync (
     .clk   (clk),
-    .rst_n (1'b1),
     .d     (start_in),
     .q     (level)
   );

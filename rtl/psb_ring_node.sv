@@ -255,21 +255,18 @@ module psb_ring_node
   // reset in its own domain, and both resets last long enough to flush them.
   psb_sync u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (1'b1),
     .d     (ack),
     .q     (ack_ring)
   );
 
   psb_sync u_reset_sync (
     .clk   (ring_clk),
-    .rst_n (1'b1),
     .d     (core_in_reset),
     .q     (core_in_reset_ring)
   );
 
   psb_sync u_enabled_sync (
     .clk   (ring_clk),
-    .rst_n (1'b1),
     .d     (core_enabled),
     .q     (enabled_ring)
   );
@@ -277,7 +274,6 @@ module psb_ring_node
   // Core side of the handshake
   psb_sync u_req_sync (
     .clk   (clk),
-    .rst_n (1'b1),
     .d     (req),
     .q     (req_core)
   );

@@ -1,23 +1,16 @@
-// Two-flop synchronizer for one level signal
-module psb_sync #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+// Two-flop synchronizer for one level signal. It has no reset: its input comes from a flop that is
+// reset in its own domain, and the minimum reset lengths flush both stages.
+module psb_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic d,
   output logic q
 );
 
   logic meta;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta <= RESET_VALUE;
-      q <= RESET_VALUE;
-    end else begin
-      meta <= d;
-      q <= meta;
-    end
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
   end
 
 endmodule
