@@ -3,16 +3,27 @@ BUILD := build
 THREADS := 8
 
 include tools/tools.mk
+include tools/top.mk
 -include model/model.mk
 
 .PHONY: synth-psb_port floorplan-psb_port place-psb_port ci-flow equiv-psb_port \
-	check-floorplan-psb_port early-psb_port early-dolphin_psb sim model
+	check-floorplan-psb_port early-psb_port early-dolphin_psb early-dolphin_psb-placed sim model
 
 synth-psb_port: $(PORT)/synth/synth.v
 
 floorplan-psb_port: $(PORT)/1_floorplan.odb $(PORT)/reports/1_floorplan.png
 
 place-psb_port: $(PORT)/5_place.odb $(PORT)/reports/5_place.png check-floorplan-psb_port
+
+cts-psb_port: $(PORT)/6_cts.odb
+
+# Routed and filled
+route-psb_port: $(PORT)/final.odb $(PORT)/reports/final.png
+
+gds-psb_port: $(PORT)/final.gds
+
+# LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints for the top
+views-psb_port: $(PORT)/views.ok
 
 # CI: synthesis and the partition through global placement and scan stitching, failing on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply
@@ -28,8 +39,12 @@ check-floorplan-psb_port: $(PORT)/5_place.odb
 early-psb_port: $(PORT)/5_place.odb
 	signoff run signoff/psb_port.toml --early $(PORT)/5_place.def
 
+# The top in CI is not placed, so its synthesized netlist stands in; after placement, its DEF
 early-dolphin_psb: $(BUILD)/dolphin_psb/synth/synth.v
 	signoff run signoff/dolphin_psb.toml --early $(BUILD)/dolphin_psb/synth/synth.v
+
+early-dolphin_psb-placed: $(BUILD)/dolphin_psb/4_place.odb
+	signoff run signoff/dolphin_psb.toml --early $(BUILD)/dolphin_psb/4_place.def
 
 # Filled in with the testbench and the reference models
 sim:

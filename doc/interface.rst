@@ -66,7 +66,7 @@ Port                           Dir   Width    Meaning
 ``mbist_start``                in    1        a rising edge starts memory BIST in every port
 ``mbist_done``                 out   1        every port has finished or refused its test
 ``mbist_fail``                 out   1        some port found a faulty SRAM
-``test_mode``                  in    1        scan test; holds link outputs low
+``test_mode``                  in    1        scan test; holds rx_ready, tx_valid, tx_active low
 ``scan_en``                    in    1        scan shift enable
 ``scan_in``                    in    72       scan chain inputs
 ``scan_out``                   out   72       scan chain outputs

@@ -433,3 +433,94 @@ enable pass two-flop ``psb_sync`` synchronizers; the request fields are held
 from before req rises until ack has fallen, and the read data while ack is
 high; the configuration can be written only while the port is disabled and is
 copied by the core only at the enable.
+
+Top floorplan
+-------------
+
+The top is sized from the partition outline, which the partition's own flow
+sets from its synthesis (126 x 178 um in the plan, 131.0 x 182.8 um as first
+placed). The floorplan script reads the size from the partition abstract, so
+the figures below follow it.
+
+===========  ==============  ==============  ======================================
+Item         Plan (um)       First (um)      Derivation
+===========  ==============  ==============  ======================================
+Channel      8               8.0 to 8.2      the specification allows 10
+Spine        90              90.0            2,560 crossbar wires across its middle
+Die width    358             368.0           2 x 8 + 2 x partition width + 90
+Die height   752             771.4           5 x 8 + 4 x partition height
+===========  ==============  ==============  ======================================
+
+The channels hold the port buffers and the ring and pass-through hops from
+partition to partition. The die is rounded up to whole sites (0.054 um) and
+rows (0.27 um). The spine takes the rounding in x, and the north and south
+channels take it in y. Placing a partition puts its pins on the top's tracks,
+which moves it by up to 0.16 um, so a channel can come out at 7.99 um.
+
+The spine is sized by its vertical wires. Every source's 320-bit bus runs the
+length of the spine to the output stages beside all eight destinations, so
+8 x 320 = 2,560 wires cross its middle. The vertical layers M3, M5 and M7 give
+1/0.036 + 1/0.048 + 1/0.064 = 64 tracks a micron. The M5 and M7 supply straps
+take 4% and 10% of their layers, which leaves about 62, and at half use that is
+31 wires a micron, or 83 um for the crossbar. We start at 90 um. The first
+placement routes globally without overflow when the router may use three
+quarters of the tracks, and overflows in the spine at half use, because the
+allocator's inputs, the grants and the stage logic add to the crossbar. So
+the spine has little margin left, and a wider bus needs a wider spine.
+
+P0 to P3 run north to south on the left and P4 to P7 on the right, mirrored
+about the y axis, so that every partition's crossbar and allocator pins face
+the spine. The top's own logic stays in the spine. For global placement, each
+partition's crossbar input and output stages and its core reset pipeline are
+held to a band a quarter of the spine wide (22.5 um) along its spine edge, over
+its height and half of each channel next to it. This keeps each output stage's
+register next to its partition's pins and leaves the middle half of the spine
+to the crossbar wires and their repeaters. Without it, the output stages'
+multiplexers pile up where the bands of two rows meet, and every bus of the
+spine meets there too. The allocator gets a band across the middle of the
+spine, sized for its cells at a third of the area (25 um). Synthesis names
+only the registers after their module, so each group also takes the logic in
+the fan-in of its registers. The groups guide global placement only, and
+repair and legalization are free afterwards.
+
+Each link port sits on the die edge level with its partition's link pin and on
+the same layer, so it crosses the edge channel straight. The pass-through bus
+enters each column at the north edge above its first partition's input pins
+and leaves at the south edge below its last partition's output pins. The
+clocks, resets, ring, memory BIST, scan and test ports sit on the south edge
+of the spine.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+Supply enters from bumps that alternate VDD and VSS on a 50 um grid centred on
+the die (7 x 15, 53 VDD and 52 VSS on the first die), so bumps of one net are
+71 um apart on the diagonal and 100 um along a row.
+
+=====  ==========  ==========  ==========  ========================================
+Layer  Direction   Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ==========  ========================================
+M9     vertical    1.5         5.0         mesh under the bumps, 30% of the layer a
+                                           net
+M8     horizontal  1.5         5.0         mesh, 30% of the layer a net
+M7     vertical    0.544       10.8        whole die, down to the partitions' M6
+                                           supply pins and to the spine's M6
+M6     horizontal  0.288       5.4         spine and channels, as in the partition
+M5     vertical    0.12        5.4         spine and channels, as in the partition
+M1/M2  rails       0.018       0.54        rows of the spine and channels
+=====  ==========  ==========  ==========  ========================================
+
+The M8 and M9 mesh is set off so that every bump centre falls midway between a
+VDD and a VSS strap, and each 16 um pad covers three straps of its own net. A
+partition has 33 M6 supply pins of each net, and 12 M7 straps of each net cross
+it, so it is fed through about 400 via arrays a net. Above M6 the vias are cut
+at a pitch of 0.078 um (V6, V7) and 0.114 um (V8), which the rule deck needs
+for its cut spacing.
+
+The top's share of the static drop is 1.9% at the workload's power, from the
+bumps to the partitions' pins and the top's own cells. M8 and M9 are thin
+(about 0.36 ohm a square), so the mesh gives each net 30% of both layers, and
+sign-off feeds each bump at three points on each of the straps under its pad.
+``flow/dolphin_psb/bumps.tcl`` lists these points from the built grid as the
+power sources of the top's sign-off configuration (``make bumps-dolphin_psb``
+writes ``flow/dolphin_psb/bumps.toml``).

@@ -29,7 +29,7 @@ module psb_mbist (
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic       start;
-  logic       issue;
+  logic       step_valid;
   logic [2:0] element;
   logic       write_step;
   logic       pair;
@@ -46,7 +46,7 @@ module psb_mbist (
   assign pair = (element != 3'd0) & (element != LAST_ELEMENT);
   assign down = (element == 3'd3) | (element == 3'd4);
   assign read_value = (element == 3'd2) | (element == 3'd4);
-  assign read_now = issue & (element != 3'd0) & ~write_step;
+  assign read_now = step_valid & (element != 3'd0) & ~write_step;
   assign last_address = down ? (bist_addr == 8'd0) : (bist_addr == 8'd255);
   assign next_element = element + 3'd1;
   assign first_address = ((next_element == 3'd3) | (next_element == 3'd4)) ? 8'd255 : 8'd0;
@@ -58,7 +58,7 @@ module psb_mbist (
       done <= 1'b0;
       fail <= 1'b0;
       refused <= 1'b0;
-      issue <= 1'b0;
+      step_valid <= 1'b0;
       element <= '0;
       write_step <= 1'b0;
       bist_addr <= '0;
@@ -67,11 +67,11 @@ module psb_mbist (
       done <= ~allowed;
       fail <= 1'b0;
       refused <= ~allowed;
-      issue <= allowed;
+      step_valid <= allowed;
       element <= '0;
       write_step <= 1'b0;
       bist_addr <= '0;
-    end else if (issue) begin
+    end else if (step_valid) begin
       if (pair & ~write_step) begin
         write_step <= 1'b1;
       end else begin
@@ -79,7 +79,7 @@ module psb_mbist (
         if (last_address) begin
           element <= next_element;
           bist_addr <= first_address;
-          issue <= (element != LAST_ELEMENT);
+          step_valid <= (element != LAST_ELEMENT);
         end else if (down) begin
           bist_addr <= bist_addr - 8'd1;
         end else begin
@@ -110,9 +110,9 @@ module psb_mbist (
   end
 
   assign bist_active = busy;
-  assign bist_ce = issue;
-  assign bist_we = issue & ~read_now;
+  assign bist_ce = step_valid;
+  assign bist_we = step_valid & ~read_now;
   assign bist_value = (element == 3'd1) | (element == 3'd3);
-  assign bist_small_ce = issue & (bist_addr[7:6] == 2'd0);
+  assign bist_small_ce = step_valid & (bist_addr[7:6] == 2'd0);
 
 endmodule

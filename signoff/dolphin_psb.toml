@@ -1,5 +1,5 @@
 # Top level: implementation settings. The specification's limits are in the included file.
-include = "signoff/dolphin_psb.limits.toml"
+include = ["signoff/dolphin_psb.limits.toml", "flow/dolphin_psb/bumps.toml"]
 design = "designs/dolphin_psb.json"
 patience = 4
 

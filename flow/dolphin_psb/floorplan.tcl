@@ -45,10 +45,11 @@ source $root/flow/psb_port/scan.tcl
 swap_scan_flops
 
 # Spine regions
-# Each partition's crossbar input and output stages and its core reset pipeline sit in the half
-# of the spine beside it, over the partition's height and half of each channel next to it. The
-# allocator takes a band across the middle of the spine, sized for a third of its area in cells,
-# and the bands of rows 1 and 2 stop at it.
+# Each partition's crossbar input and output stages and its core reset pipeline sit in a band a
+# quarter of the spine wide along the partition's spine edge, over its height and half of each
+# channel next to it. The middle half of the spine stays free for the 2,560 wires of the crossbar
+# and their repeaters. The allocator takes a band across the middle of the spine, sized for its
+# cells at a third of the area, and the bands of rows 1 and 2 stop at it.
 proc microns {value} {
     return [ord::dbu_to_microns $value]
 }
@@ -58,13 +59,13 @@ proc inst_area {inst} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Synthesis names only the registers after their module, so each group takes the logic in the
-# fan-in of its registers as well, up to other registers, ports and partition pins. Logic in the
-# fan-in of two groups stays free.
 proc is_register {master} {
     return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]
 }
 
+# Synthesis names only the registers after their module, so each group takes the logic in the
+# fan-in of its registers as well, up to other registers, ports and partition pins. Logic in the
+# fan-in of two groups stays free.
 set owner [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -113,7 +114,7 @@ dict for {inst group} $owner {
     }
 }
 
-set spine_mid [expr {($spine_x0 + $spine_x1) / 2}]
+set stage_w [expr {($spine_x1 - $spine_x0) / 4}]
 set allocator_h [expr {max(10.0, $allocator_area / ($spine_x1 - $spine_x0) / 0.33)}]
 set allocator_y0 [expr {$die_h / 2 - $allocator_h / 2}]
 set allocator_y1 [expr {$die_h / 2 + $allocator_h / 2}]
@@ -146,9 +147,9 @@ foreach port {0 1 2 3 4 5 6 7} {
     }
     if {$port < 4} {
         set x0 $spine_x0
-        set x1 $spine_mid
+        set x1 [expr {$spine_x0 + $stage_w}]
     } else {
-        set x0 $spine_mid
+        set x0 [expr {$spine_x1 - $stage_w}]
         set x1 $spine_x1
     }
     spine_region port$port [list $x0 $y0 $x1 $y1] [dict get $members $port]

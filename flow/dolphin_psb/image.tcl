@@ -1,4 +1,4 @@
-# Picture of a saved stage: openroad -exit image.tcl, with STAGE and IMAGE set
+# Picture of a saved stage: openroad -gui -exit image.tcl, with STAGE and IMAGE set
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

@@ -10,7 +10,10 @@ switch $::env(STEP) {
         # Port buffers first, so that the placer puts them beside their pins in the edge channels
         buffer_ports
 
-        global_placement -timing_driven -density 0.6
+        # The crossbar's stages hold about a tenth of their bands. A low target density spreads
+        # each output stage's multiplexers along its partition instead of piling them at the end
+        # of the band nearest the other sources, where every bus of the spine would meet.
+        global_placement -timing_driven -routability_driven -density 0.3
 
         # The spine regions guide the global placement alone. Repair buffers join no group, and
         # with the spine fenced from end to end the legalizer would push them out into the channels.
@@ -25,6 +28,10 @@ switch $::env(STEP) {
     }
 
     detail {
+        # Setup repair sees the functional mode as sign-off times it, with test_mode and scan_en
+        # held at 0. Left free they give it paths from the south edge of the spine to the far
+        # partitions that no mode has, and it gives up on the rest.
+        set ::env(SIGNOFF_MODE) func
         load_stage 3_global_place
         set_routing_layers -signal M2-M7 -clock M4-M7
         estimate_parasitics -placement

@@ -487,7 +487,7 @@ module psb_tracker_tb;
     end
   endtask
 
-  // Directed helpers
+  // Directed cases
   task automatic plan_admission(input bit write, input int host, input int tag, input logic [39:0] addr, input bit nocpl);
     plan_adm = 1'b1;
     plan_write = write;
