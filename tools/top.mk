@@ -1,14 +1,14 @@
 # Stage rules of the top level, dolphin_psb; included by the Makefile after tools/tools.mk, whose
 # tool commands and signature rule they use
 #
-# The partitions enter as their abstract and timing views: psb_port.lef, psb_port_ss.lib and
-# psb_port_ff.lib in $(TOP_PORT_VIEWS).
+# The partitions enter as their abstract and timing views: psb_port.lef, psb_port_SS.lib and
+# psb_port_FF.lib in $(TOP_PORT_VIEWS).
 
 TOP := $(BUILD)/dolphin_psb
 TOP_PORT_VIEWS ?= $(PORT)/views
 TOP_ENV = BUILD_DIR=$(abspath $(TOP)) DESIGN=dolphin_psb THREADS=$(THREADS) \
 	PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS))
-TOP_VIEWS := $(addprefix $(TOP_PORT_VIEWS)/,psb_port.lef psb_port_ss.lib psb_port_ff.lib)
+TOP_VIEWS := $(addprefix $(TOP_PORT_VIEWS)/,psb_port.lef psb_port_SS.lib psb_port_FF.lib)
 
 TOP_FLOOR := flow/common.tcl flow/dolphin_psb/floorplan.tcl flow/dolphin_psb/partitions.tcl \
 	flow/dolphin_psb/pins.tcl flow/dolphin_psb/views.tcl flow/psb_port/scan.tcl \
@@ -69,5 +69,5 @@ bumps-dolphin_psb: $(TOP)/2_pdn.odb
 $(TOP)/reports/%.png: $(TOP)/%.odb flow/dolphin_psb/image.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen STAGE=$* IMAGE=$(abspath $@) $(TOP_ENV) \
-		$(VIEWER) -no_splash -exit flow/dolphin_psb/image.tcl > $(TOP)/logs/picture_$*.log 2>&1
+		$(VIEWER) -gui -no_splash -exit flow/dolphin_psb/image.tcl > $(TOP)/logs/picture_$*.log 2>&1
 	@test -s $@
