@@ -321,6 +321,32 @@ upward. DONE comes two cycles after the last read, and FAIL gathers errors
 over the whole run. The start is also refused in the cycle after a first beat
 is taken, because that flit's line is charged only at the end of that cycle.
 
+Protocol models
+---------------
+
+The ordering and credit rules were model-checked in Murphi before the RTL was
+written (``make model``; ``model/README.rst`` says what each model holds and
+leaves out). The tracker model (2 hosts, 2 lines, 3 entries) reached 2.0
+million states and the message model (2 ports, 3 lines each, one or two
+credits a class) 3.9 million, in under five minutes together. Both pass with
+the rules on this page. Their counterexamples against earlier wording of the
+rules decided three points:
+
+* The release unit can take a write's last waiter in the cycle that a new
+  request matches that write. Freeing the write then strands the new request,
+  and leaving it out of the compare lets the new request overtake the waiter.
+  The rule is therefore that the request joins the list and the write stays
+  releasing (``test=hazard``, tracker unit bench).
+* An enable written during the 16-cycle drain must wait until ``tx_active``
+  has fallen, or the link layer never re-advertises and the credits that it
+  returned during the drain are lost.
+* A BIST start during the drain must wait for ``tx_active`` to fall too, or a
+  flit already granted to the port reaches it while it is closed.
+
+The models leave out the store and pools (tracker model), the tracker itself,
+more than one source per destination and the real crossbar latency (message
+model), and a ring reset on its own.
+
 Top units
 ---------
 
