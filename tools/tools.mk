@@ -25,6 +25,19 @@ PORT_FLOOR := flow/common.tcl flow/psb_port/floorplan.tcl flow/psb_port/macros.t
 	flow/psb_port/pins.tcl flow/psb_port/scan.tcl constraints/psb_port.sdc
 PORT_PDN := flow/common.tcl flow/psb_port/pdn.tcl constraints/psb_port.sdc
 PORT_PLACE := flow/common.tcl flow/psb_port/place.tcl flow/psb_port/scan.tcl constraints/psb_port.sdc
+PORT_CTS := flow/common.tcl flow/psb_port/cts.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
+PORT_ROUTE := flow/common.tcl flow/psb_port/route.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
+PORT_FINISH := flow/common.tcl flow/psb_port/finish.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
+PORT_VIEWS := flow/psb_port/views.tcl constraints/psb_port.sdc
+PORT_VIEW_FILES := $(addprefix $(PORT)/views/psb_port,.lef .v .sdc \
+	$(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
+
+# Layout and cell views for the GDS
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(SRAMS),$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: FORCE
 FORCE:
@@ -43,6 +56,12 @@ $(eval $(call signature,$(PORT)/sig/pdn,$(PORT)/1_floorplan.odb $(PORT_PDN)))
 $(eval $(call signature,$(PORT)/sig/global,$(PORT)/2_pdn.odb $(PORT_PLACE)))
 $(eval $(call signature,$(PORT)/sig/scan,$(PORT)/3_global_place.odb $(PORT_PLACE)))
 $(eval $(call signature,$(PORT)/sig/detail,$(PORT)/4_scan.odb $(PORT_PLACE)))
+$(eval $(call signature,$(PORT)/sig/cts,$(PORT)/5_place.odb $(PORT_CTS)))
+$(eval $(call signature,$(PORT)/sig/global_route,$(PORT)/6_cts.odb $(PORT_ROUTE)))
+$(eval $(call signature,$(PORT)/sig/route,$(PORT)/7_global_route.odb $(PORT_ROUTE)))
+$(eval $(call signature,$(PORT)/sig/finish,$(PORT)/8_route.odb $(PORT_FINISH)))
+$(eval $(call signature,$(PORT)/sig/gds,$(PORT)/final.def scripts/stream_gds.py))
+$(eval $(call signature,$(PORT)/sig/views,$(PORT)/final.odb $(PORT_VIEWS)))
 $(eval $(call signature,$(PORT)/sig/checks,$(PORT)/4_scan.odb flow/common.tcl flow/psb_port/checks.tcl))
 
 # Synthesis
@@ -76,6 +95,52 @@ $(PORT)/5_place.odb: $(PORT)/sig/detail
 		|| { tail -20 $(PORT)/logs/5_place.log; exit 1; }
 	@head -4 $(PORT)/reports/5_place.txt
 
+$(PORT)/6_cts.odb: $(PORT)/sig/cts
+	$(PORT_ENV) $(PNR) -exit flow/psb_port/cts.tcl > $(PORT)/logs/6_cts.log 2>&1 \
+		|| { tail -20 $(PORT)/logs/6_cts.log; exit 1; }
+	@head -5 $(PORT)/reports/6_cts.txt
+
+$(PORT)/7_global_route.odb: $(PORT)/sig/global_route
+	$(PORT_ENV) STEP=global $(PNR) -exit flow/psb_port/route.tcl > $(PORT)/logs/7_global_route.log 2>&1 \
+		|| { tail -20 $(PORT)/logs/7_global_route.log; exit 1; }
+	@head -5 $(PORT)/reports/7_global_route.txt
+
+$(PORT)/8_route.odb: $(PORT)/sig/route
+	$(PORT_ENV) STEP=detail $(PNR) -exit flow/psb_port/route.tcl > $(PORT)/logs/8_route.log 2>&1 \
+		|| { tail -20 $(PORT)/logs/8_route.log; exit 1; }
+	@head -5 $(PORT)/reports/8_route.txt
+
+# Fill and the final database; final.def is written with it
+$(PORT)/final.odb: $(PORT)/sig/finish
+	$(PORT_ENV) $(PNR) -exit flow/psb_port/finish.tcl > $(PORT)/logs/9_finish.log 2>&1 \
+		|| { tail -20 $(PORT)/logs/9_finish.log; exit 1; }
+	@head -5 $(PORT)/reports/final.txt
+
+$(PORT)/final.def: $(PORT)/final.odb
+	@test -s $@
+
+$(PORT)/final.gds: $(PORT)/sig/gds
+	klayout -zz -r scripts/stream_gds.py -rd routed=$(PORT)/final.def -rd out=$@ \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $(PORT)/logs/10_gds.log 2>&1 \
+		|| { tail -20 $(PORT)/logs/10_gds.log; exit 1; }
+	@tail -1 $(PORT)/logs/10_gds.log
+
+# Hand-off views: the abstract, netlist and constraints in one session, then each corner's
+# timing view and parasitics in a session of its own
+$(PORT)/views.ok: $(PORT)/sig/views
+	@mkdir -p $(PORT)/views
+	$(PORT_ENV) VIEW=abstract $(PNR) -exit flow/psb_port/views.tcl > $(PORT)/logs/11_views_abstract.log 2>&1 \
+		|| { tail -20 $(PORT)/logs/11_views_abstract.log; exit 1; }
+	for corner in SS TT FF; do \
+		$(PORT_ENV) VIEW=$$corner $(PNR) -exit flow/psb_port/views.tcl > $(PORT)/logs/11_views_$$corner.log 2>&1 \
+			|| { tail -20 $(PORT)/logs/11_views_$$corner.log; exit 1; }; \
+	done
+	@ls $(PORT_VIEW_FILES) > /dev/null
+	@touch $@
+
+$(PORT_VIEW_FILES): $(PORT)/views.ok
+	@test -s $@
+
 # CI checks on the stitched global placement, and its netlist for the equivalence check
 $(PORT)/checks.ok: $(PORT)/sig/checks
 	$(PORT_ENV) $(PNR) -exit flow/psb_port/checks.tcl > $(PORT)/logs/checks.log 2>&1 \
@@ -94,6 +159,8 @@ $(PORT)/reports/%.png: $(PORT)/%.odb
 # links and inputs in its working folder, so it runs in the real build folder with its inputs
 # one level below. Scan outputs are taken off both sides and scan_en is held at 0. The SRAMs
 # are boxes compared at their pins; their simulation models only declare the ports here.
+# The synthesis stages instance the SRAMs without declaring them, and eqcheck reads no stage
+# with an undefined module, so each copy gets the box declarations appended.
 EQ_DIR = $(PORT_REAL)/eqcheck
 $(PORT)/equiv.ok: $(PORT)/checks.ok $(PORT)/synth/synth.v tools/eqcheck_psb_port.yaml tools/strip_scan_ports.py
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
@@ -103,6 +170,7 @@ $(PORT)/equiv.ok: $(PORT)/checks.ok $(PORT)/synth/synth.v tools/eqcheck_psb_port
 		|| { tail -20 $(PORT)/logs/eq_ref.log; exit 1; }
 	python3 tools/strip_scan_ports.py $(PORT)/netlist_4_scan.v $(EQ_DIR)/in/net.v
 	cp -r $(PORT)/synth/stages $(EQ_DIR)/in/stages
+	for stage in $(EQ_DIR)/in/stages/*.v; do cat $(EQ_DIR)/in/ref.v.boxes >> $$stage; done
 	sed -e 's|@SLOW_LIBS@|$(foreach lib,$(SLOW_LIBS),"$(lib)", )|; s|, \]|]|' \
 		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck_psb_port.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIV) --config job.yaml > $(abspath $(PORT))/logs/eqcheck.log 2>&1; \
