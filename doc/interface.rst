@@ -160,6 +160,9 @@ An access is offered on ``ring_req`` and transfers when ``ring_req_valid`` and
 that depends on the port and the clock ratio. It is a one-cycle pulse of
 ``ring_rsp_valid`` with ``ring_rsp_rdata`` and ``ring_rsp_error``.
 
+Between responses, ``ring_rsp_rdata`` and ``ring_rsp_error`` keep the values of
+the last response; a ring reset clears them to 0.
+
 An access fails (``ring_rsp_error`` = 1, no effect) when its address is not in
 the table below, when it writes a read-only register, when it writes a
 configuration register while the port is enabled, or when it reaches a register
