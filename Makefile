@@ -5,6 +5,7 @@ THREADS := 8
 include tools/tools.mk
 include tools/top.mk
 -include model/model.mk
+include ci.mk
 
 .PHONY: synth-psb_port floorplan-psb_port place-psb_port ci-flow equiv-psb_port \
 	check-floorplan-psb_port early-psb_port early-dolphin_psb early-dolphin_psb-placed sim model
