@@ -54,7 +54,9 @@ if {[llength $store] != 8 || [llength $descriptors] != 1 || [llength $tracker] !
 set store_width 16.72
 set store_height 42.0
 set bank0_x [expr {round(($core_llx + 0.25 * ($core_urx - $core_llx)) / 0.054) * 0.054}]
-set bank1_x [expr {$bank0_x + ceil($store_width / 0.054) * 0.054}]
+# The banks stand 0.128 um apart: the SRAMs' M4 obstructions are wide metal, which needs 0.072 um,
+# and abutting on the site grid would leave them 0.02 um apart
+set bank1_x [expr {$bank0_x + ceil(($store_width + 0.1) / 0.054) * 0.054}]
 # Slices stack on 43.2 um, the nearest step of the 2.16 um grid above the SRAM height
 set slice_pitch 43.2
 set store_y [expr {($core_lly + $core_ury - 3 * $slice_pitch - $store_height) / 2}]
