@@ -39,3 +39,15 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Asynchronous inputs of the top
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "outside pin, through a two-flop psb_sync before its edge detector"

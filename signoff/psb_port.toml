@@ -58,3 +58,24 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Crossings between clk and ring_clk, all in the ring node and the core registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable", "u_ring_node.ack", "u_ring_node.req", "u_ring_node.core_in_reset"]
+reason = "req and ack of the four-phase handshake, the core's ENABLE and its reset state, each a level from one flop into a two-flop psb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_addr", "u_ring_node.held_wdata", "u_ring_node.held_write"]
+reason = "request fields loaded before req rises and held until ack has fallen; the core reads them on the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_rdata", "u_ring_node.hold_error"]
+reason = "read data and error loaded with ack and held while ack is high; the ring side reads them on the synchronized ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.pool_rsv", "u_ring_node.pool_shared", "u_ring_node.track_rsv_req", "u_ring_node.track_rsv_rwd", "u_ring_node.hostmap"]
+reason = "configuration written only while the port is disabled and copied by the core only on the ENABLE write, which arrives through the synchronized req"
