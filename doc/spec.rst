@@ -460,6 +460,22 @@ from before req rises until ack has fallen, and the read data while ack is
 high; the configuration can be written only while the port is disabled and is
 copied by the core only at the enable.
 
+Partition power grid
+--------------------
+
+The partition's grid has M1 and M2 rails along the rows, M5 straps 0.12 um wide
+every 2.7 um, and M6 straps 0.288 um wide every 5.4 um, whose shapes are the
+partition's supply pins for the top's M7 straps. The M5 straps cross the
+SRAMs and take vias down to their M4 supply stripes. The tracker SRAM, which
+is only 6 um tall, has a denser grid of its own (M5 straps 0.216 um wide every
+0.9 um) because its current otherwise crowds into the two straps that cross
+it. The plan kept a corridor free of M5 straps for the pass-through bus; the
+first sign-off run showed that it left the rows under it fed only from the
+core's edge (5.7% drop), and the bus routes straight down on the tracks
+between straps anyway, so there is no corridor. The partition's share of the
+static drop is 0.5% at the workload's power; it measures 0.26% on VDD and
+0.20% on VSS (``runs/psb_port_ir_drop.rst``).
+
 Top floorplan
 -------------
 
@@ -532,7 +548,7 @@ M8     horizontal  1.5         5.0         mesh, 30% of the layer a net
 M7     vertical    0.544       10.8        whole die, down to the partitions' M6
                                            supply pins and to the spine's M6
 M6     horizontal  0.288       5.4         spine and channels, as in the partition
-M5     vertical    0.12        5.4         spine and channels, as in the partition
+M5     vertical    0.12        5.4         spine and channels
 M1/M2  rails       0.018       0.54        rows of the spine and channels
 =====  ==========  ==========  ==========  ========================================
 

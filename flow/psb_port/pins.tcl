@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
         -pin_names [concat [bits xbar_in_data $first 64] [bits xbar_out_data $first 64]]
 }
 
-# Pass-through: one bit every second M5 track from 4 um inside the core's west edge. pdn.tcl
-# finds this corridor from the pins and keeps its M5 straps out of it.
+# Pass-through: one bit every second M5 track from 4 um inside the core's west edge. The bus runs
+# straight down on the M5 tracks between the power straps.
 set pitch 0.096
 set x [expr {$core_llx + 4}]
 foreach bit [concat valid [bits data 0 256]] {
