@@ -217,8 +217,10 @@ counted from zero, and ``rx_ready`` may rise from the next slot. If memory BIST
 is running, the copy is still taken at the write, and the port opens when the
 test ends. Writing ENABLE = 1 to an enabled port changes nothing. Writing
 ENABLE = 0 closes the port: ``rx_ready`` is low from the next slot, the
-allocator grants nothing more to it, ``tx_active`` falls 16 cycles later, and
-lines already queued at this port for other ports still leave.
+allocator grants nothing more to it, and lines already queued at this port for
+other ports still leave. ``tx_active`` falls on the 17th ``clk`` edge after the
+edge that takes the write of ENABLE = 0, so it is first low 17 or 18 cycles
+after the last cycle in which ``rx_ready`` was high.
 
 Reservations hold only for what is taken after an enable. A port that is
 enabled with lines or tracker entries still held under an older configuration
@@ -269,7 +271,13 @@ No port takes a transfer while the logic behind it is in reset:
 the ``tx`` outputs are low from the third ``clk`` edge after ``rst_n`` falls;
 ``ring_req_ready`` is low from the third ``ring_clk`` edge after
 ``ring_rst_n`` falls. After a reset rises, its domain leaves reset on the
-fourth edge of its clock. Both resets may be asserted together, in any order.
+fourth edge of its clock: the cycle that begins on the fourth ``clk`` edge
+after ``rst_n`` rises is the first cycle of the first slot, so ``rx_ready`` is
+high only in cycles that begin an even number of edges after the release, and
+``ring_req_ready`` first goes high on the fifth ``ring_clk`` edge after
+``ring_rst_n`` rises. ``ring_rsp_rdata`` and ``ring_rsp_error`` are 0 from the
+third ``ring_clk`` edge after ``ring_rst_n`` falls. Both resets may be asserted
+together, in any order.
 
 The pass-through stage has no reset. Its outputs are defined once
 ``iopass_in_valid`` has been driven to a known value for four cycles.

@@ -9,6 +9,15 @@ module psb_tb;
   localparam int CORE_GRACE = 8;
   localparam int RING_GRACE = 3;
 
+  // ring_clk edge after the release of ring_rst_n from which ring_req_ready is high
+  localparam int RING_READY_EDGE = 5;
+
+  // Cycles from the last cycle of rx_ready high to the first of tx_active low, after a disable
+  localparam int DRAIN_GAP = 17;
+
+  // Slot phase: rx_ready is high only an even number of clk edges after the release of rst_n
+  localparam int SLOT_PARITY = 0;
+
   // Register map
   localparam int CTRL = 'h00;
   localparam int STATUS = 'h01;
@@ -378,6 +387,16 @@ module psb_tb;
   longint       ring_transfer_cyc;
   int           ring_last_length;
   int           ring_max_length;
+  bit [31:0]    ring_hold_rdata;
+  bit           ring_hold_error;
+  longint       ring_release_rcyc;
+  real          core_release_ns;
+  longint       core_release_cyc;
+  int           fill_tag;
+
+  // Drain timing of each port
+  longint       rx_high_cyc [PORTS];
+  longint       tx_fall_cyc [PORTS];
 
   // Errors
   function automatic void fail(string message);
@@ -646,6 +665,7 @@ module psb_tb;
       end
     end
     if (!active && sink_active[p]) begin
+      tx_fall_cyc[p] = cyc;
       for (int c = 0; c < CLASSES; c++) begin
         sink_owed[p][c] = 0;
         sink_due[p][c].delete();
@@ -785,6 +805,7 @@ module psb_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (rx_ready[p] !== 4'b0000) begin
         any_ready = 1'b1;
+        rx_high_cyc[p] = cyc;
         if (ready_seen_cyc[p] < 0) begin
           ready_seen_cyc[p] = cyc;
         end
@@ -799,6 +820,11 @@ module psb_tb;
       end
     end
     if (any_ready) begin
+      if (core_release_cyc >= 0 && ((cyc - core_release_cyc) % 2) != SLOT_PARITY) begin
+        fail($sformatf("rx_ready high in the cycle after clk edge %0d from the release of rst_n, which is not a slot's first cycle",
+                       cyc - core_release_cyc));
+        core_release_cyc = -1;
+      end
       if (last_ready_cyc >= 0 && ((cyc - last_ready_cyc) % 2) != 0) begin
         fail($sformatf("rx_ready high in cycles %0d and %0d, which lie in different slot phases", last_ready_cyc + 1, cyc + 1));
       end
@@ -837,8 +863,19 @@ module psb_tb;
 
     if (ring_rst_n !== 1'b1) begin
       ring_reset_low++;
+      ring_release_rcyc = -1;
       if (ring_checks_on && ring_reset_low > RING_GRACE && ring_req_ready !== 1'b0) begin
         fail("ring_req_ready is not low during a ring reset");
+      end
+
+      // a ring reset clears the response outputs
+      if (ring_reset_low > RING_GRACE) begin
+        if (ring_checks_on && (ring_rsp_valid !== 1'b0 || ring_rsp_rdata !== 32'h0 || ring_rsp_error !== 1'b0)) begin
+          fail($sformatf("ring response outputs not cleared by a ring reset: valid %b rdata 0x%08h error %b",
+                         ring_rsp_valid, ring_rsp_rdata, ring_rsp_error));
+        end
+        ring_hold_rdata = 32'h0;
+        ring_hold_error = 1'b0;
       end
       if (ring_state != 0) begin
         ring_state = 0;
@@ -855,6 +892,34 @@ module psb_tb;
     if (!ring_checks_on) begin
       ring_req_valid = 1'b0;
       return;
+    end
+
+    // the ring domain leaves reset on a fixed edge after ring_rst_n rises
+    if (ring_release_rcyc >= 0) begin
+      longint edges;
+      edges = rcyc - ring_release_rcyc;
+      if (edges < RING_READY_EDGE && ring_req_ready !== 1'b0) begin
+        fail($sformatf("ring_req_ready high after ring_clk edge %0d from the release of ring_rst_n, expected low until edge %0d",
+                       edges, RING_READY_EDGE));
+        ring_release_rcyc = -1;
+      end else if (edges >= RING_READY_EDGE) begin
+        if (ring_req_ready !== 1'b1) begin
+          fail($sformatf("ring_req_ready %b after ring_clk edge %0d from the release of ring_rst_n, expected high",
+                         ring_req_ready, edges));
+        end
+        ring_release_rcyc = -1;
+      end
+    end
+
+    // response outputs hold the last response
+    if (response) begin
+      ring_hold_rdata = ring_rsp_rdata;
+      ring_hold_error = ring_rsp_error;
+    end else if (ring_rsp_rdata !== ring_hold_rdata || ring_rsp_error !== ring_hold_error) begin
+      fail($sformatf("ring response outputs changed between responses: rdata 0x%08h error %b, last response 0x%08h error %b",
+                     ring_rsp_rdata, ring_rsp_error, ring_hold_rdata, ring_hold_error));
+      ring_hold_rdata = ring_rsp_rdata;
+      ring_hold_error = ring_rsp_error;
     end
 
     case (ring_state)
@@ -1079,8 +1144,21 @@ module psb_tb;
 
   task automatic core_reset_release();
     rst_n = 1'b1;
+    core_release_cyc = cyc;
     reset_end_cyc = cyc + CORE_GRACE;
     reset_end_pending = 1'b1;
+  endtask
+
+  // Release the core reset an even (parity 0) or odd number of clk periods after the power-on release,
+  // which sets the slot phase against the ring clock
+  task automatic core_reset_release_parity(int parity);
+    int periods;
+    periods = int'($ceil(($realtime - core_release_ns) / clk_period)) + 1;
+    if ((periods % 2) != parity) begin
+      periods++;
+    end
+    #(core_release_ns + real'(periods) * clk_period - $realtime);
+    core_reset_release();
   endtask
 
   task automatic ring_reset_assert();
@@ -1093,6 +1171,7 @@ module psb_tb;
 
   task automatic ring_reset_release();
     ring_rst_n = 1'b1;
+    ring_release_rcyc = rcyc;
   endtask
 
   // Minimum length of either reset: 4 ring_clk cycles, which is more than 16 clk cycles
@@ -1208,10 +1287,12 @@ module psb_tb;
     ring_checks_on = 1'b1;
     #(5.0 * ring_period);
     rst_n = 1'b1;
+    core_release_ns = $realtime;
+    core_release_cyc = cyc;
     reset_end_cyc = cyc + CORE_GRACE;
     reset_end_pending = 1'b1;
     #(8.0 * ring_period);
-    ring_rst_n = 1'b1;
+    ring_reset_release();
     ring_cycles(2);
   endtask
 
@@ -1292,6 +1373,128 @@ module psb_tb;
     end
     if (mbist_fail !== expect_fail) begin
       fail($sformatf("mbist_fail %b after the test, expected %b", mbist_fail, expect_fail));
+    end
+  endtask
+
+  // Wait until no port has taken a flit for a while
+  task automatic wait_settled(int timeout);
+    int taken;
+    int waited;
+    waited = 0;
+    do begin
+      taken = sb.arrivals;
+      cycles(60);
+      waited += 60;
+    end while (sb.arrivals != taken && waited < timeout);
+  endtask
+
+  // Every port offers flits of one class to port p+shift, whose link layer holds that class's credits
+  task automatic fill_class(int cls, int shift, int count);
+    for (int p = 0; p < PORTS; p++) begin
+      sink_hold[p][cls] = 1'b1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int d;
+      d = (p + shift) % PORTS;
+      for (int i = 0; i < count; i++) begin
+        if (cls == REQ || cls == RWD) begin
+          void'(new_request(p, cls, pick_host(d, p), d, fresh_line(p), 1'b0));
+        end else begin
+          void'(new_completion(p, cls, pick_host(p, d), 16'h8000 + fill_tag));
+          fill_tag++;
+        end
+      end
+    end
+    wait_settled(3000);
+  endtask
+
+  // Lines (or tracker entries) that each port holds for a stalled class
+  task automatic expect_held(int cls, int expected [PORTS], bit entries, string what);
+    for (int p = 0; p < PORTS; p++) begin
+      int held;
+      held = entries ? sb.open_requests_at(p, cls) : live_count(p, cls);
+      if (held != expected[p]) begin
+        string unit;
+        unit = entries ? "tracker entries" : "lines";
+        fail($sformatf("%s: port %0d holds %0d %s %s, expected %0d", what, p, held, class_name(cls), unit, expected[p]));
+      end
+      if (rx_queue[p][cls].size() == 0) begin
+        fail($sformatf("%s: port %0d took every %s offered", what, p, class_name(cls)));
+      end
+    end
+  endtask
+
+  function automatic int pool_reserved(int p, int cls);
+    return int'((cfg_core[p][0] >> (8 * cls)) & 32'hff);
+  endfunction
+
+  function automatic int pool_shared(int p);
+    return int'(cfg_core[p][1] & 32'h1ff);
+  endfunction
+
+  task automatic release_class(int cls);
+    for (int p = 0; p < PORTS; p++) begin
+      sink_hold[p][cls] = 1'b0;
+    end
+  endtask
+
+  // One class fills its reservation and the shared pool of every port, a second class then only its
+  // reservation; both drain again
+  task automatic pool_round(int first, int second, int shift, int lines_port);
+    int first_lines [PORTS];
+    int second_lines [PORTS];
+    int most;
+    for (int p = 0; p < PORTS; p++) begin
+      first_lines[p] = pool_reserved(p, first) + pool_shared(p);
+      second_lines[p] = pool_reserved(p, second);
+    end
+    most = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      most = (first_lines[p] > most) ? first_lines[p] : most;
+    end
+    fill_class(first, shift, most + 40);
+    expect_held(first, first_lines, 1'b0, "pool of one class full");
+    fill_class(second, shift + 1, second_lines[0] + 24);
+    expect_held(second, second_lines, 1'b0, "reserved lines with the shared pool full");
+    expect_held(first, first_lines, 1'b0, "pool of one class full");
+    for (int i = 0; i < 2; i++) begin
+      int p;
+      p = (lines_port + 4 * i) % PORTS;
+      ring_expect(p, LINES, 32'(first_lines[p] + second_lines[p]), 32'h1ff, "lines held with two classes stalled");
+    end
+    release_class(first);
+    release_class(second);
+    wait_idle(6000, "pools drained");
+    ring_expect(lines_port, LINES, 32'h0, 32'h1ff, "lines after the pools drained");
+  endtask
+
+  // All-to-all traffic in every class through link layers with one or two credits a class
+  task automatic credit_round(int length);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_on[p] = 1'b1;
+      gen_rate[p] = 100;
+      gen_dests[p] = 8'hff;
+      gen_rwd_pct[p] = 50;
+      gen_nocpl_pct[p] = 10;
+      gen_backlog[p] = 4;
+    end
+    cycles(length);
+    set_generators(1'b0);
+    wait_idle(8000, "all-to-all traffic on one or two credits");
+  endtask
+
+  // Disable an idle port and time the fall of tx_active against the last slot with rx_ready high
+  task automatic port_disable_timed(int p);
+    longint gap;
+    tx_fall_cyc[p] = -1;
+    port_disable(p);
+    cycles(30);
+    gap = tx_fall_cyc[p] - rx_high_cyc[p];
+    if (tx_fall_cyc[p] < 0) begin
+      fail($sformatf("tx_active of port %0d did not fall after a disable", p));
+    end else if (gap != DRAIN_GAP && gap != DRAIN_GAP + 1) begin
+      fail($sformatf("tx_active of port %0d first low %0d cycles after the last cycle with rx_ready high, expected %0d or %0d",
+                     p, gap, DRAIN_GAP, DRAIN_GAP + 1));
     end
   endtask
 
@@ -1485,6 +1688,13 @@ module psb_tb;
     int drs_held;
     int rwd_open;
     agents_default();
+    for (int p = 0; p < PORTS; p++) begin
+      sink_delay_min[p] = 2;
+      sink_delay_max[p] = 24;
+      for (int c = 0; c < CLASSES; c++) begin
+        sink_buffers[p][c] = 1 + (p + c) % 2;
+      end
+    end
     for (int c = 0; c < CLASSES; c++) begin
       sink_buffers[5][c] = 2;
       sink_buffers[1][c] = 1;
@@ -1495,6 +1705,7 @@ module psb_tb;
     sink_delay_max[1] = 30;
     start_up();
     enable_all();
+    credit_round(600);
 
     // isolated flits and short bursts through ports with one or two credits a class
     for (int i = 0; i < 60; i++) begin
@@ -1509,6 +1720,24 @@ module psb_tb;
       cycles(rnd.range(0, 50));
     end
     wait_idle(5000, "few credits");
+
+    // again with the slot phase moved by one cycle against the ring clock
+    core_reset_assert();
+    minimum_reset_wait();
+    core_reset_release_parity(1);
+    ring_cycles(6);
+    enable_all();
+    credit_round(600);
+
+    // pools of every port filled and drained twice, with the link layers' usual buffers
+    core_reset_assert();
+    minimum_reset_wait();
+    core_reset_release_parity(0);
+    agents_default();
+    ring_cycles(6);
+    enable_all();
+    pool_round(DRS, NDR, 3, 3);
+    pool_round(NDR, DRS, 5, 1);
 
     // fill the DRS share of port 5's pool towards port 2, whose link layer holds DRS credits
     sink_hold[2][DRS] = 1'b1;
@@ -1765,6 +1994,11 @@ module psb_tb;
       if (k == 1) begin
         #(clk_period);
       end
+
+      // link layers return credits through the reset and until the enable; all are dropped
+      for (int p = 0; p < PORTS; p++) begin
+        sink_stray[p] = 1'b1;
+      end
       core_reset_assert();
       minimum_reset_wait();
       core_reset_release();
@@ -1776,6 +2010,9 @@ module psb_tb;
       ring_expect(6 - 4 * k, POOL_SHARED, 32'd176, 32'h1ff, "shared pool kept through a core reset");
       ring_expect(5, CTRL, 32'h0, 32'h1, "core reset clears ENABLE");
       enable_all();
+      for (int p = 0; p < PORTS; p++) begin
+        sink_stray[p] = 1'b0;
+      end
       cycles(300);
     end
 
@@ -1841,11 +2078,28 @@ module psb_tb;
     for (int p = 0; p < PORTS; p++) begin
       cfg_write(p, 3, low);
       cfg_write(p, 4, high);
+      cfg_write(p, 0, 32'h0504_0302);
+      cfg_write(p, 1, 32'd40);
+      cfg_write(p, 2, 32'h0000_0306);
     end
     cfg_write(3, 1, 32'd100);
     enable_all();
     traffic_on(60);
     cycles(300);
+
+    // ring resets after a failed access and after a read: the response outputs hold, then clear
+    ring_expect_error(1'b0, 2, 'h06, 32'h0, "read of an unknown address");
+    ring_cycles(3);
+    ring_reset_assert();
+    minimum_reset_wait();
+    ring_reset_release();
+    ring_cycles(8);
+    ring_expect(2, ID, 32'h2 | (32'(TRACKER_ENTRIES) << 8), 32'hff07, "ID after a ring reset");
+    ring_cycles(3);
+    ring_reset_assert();
+    minimum_reset_wait();
+    ring_reset_release();
+    ring_cycles(8);
 
     ring_expect(4, CTRL, 32'h1, 32'h3, "CTRL of an enabled port");
     length = ring_last_length;
@@ -1880,6 +2134,36 @@ module psb_tb;
         fail($sformatf("tx_active of port %0d rose %0d times; a ring reset must not close a port", p, sink_rises[p]));
       end
     end
+
+    // the pools and tracker reservations copied at the enable still hold
+    pool_round(DRS, NDR, 2, 1);
+    begin
+      int req_entries [PORTS];
+      int rwd_entries [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        req_entries[p] = TRACKER_ENTRIES - int'((cfg_core[p][2] >> 8) & 32'h3f);
+        rwd_entries[p] = int'((cfg_core[p][2] >> 8) & 32'h3f);
+      end
+      fill_class(REQ, 3, TRACKER_ENTRIES + 24);
+      expect_held(REQ, req_entries, 1'b1, "REQ entries with REQ stalled");
+      fill_class(RWD, 4, 24);
+      expect_held(RWD, rwd_entries, 1'b1, "RWD entries with the shared entries taken by REQ");
+      expect_held(REQ, req_entries, 1'b1, "REQ entries with REQ stalled");
+      release_class(REQ);
+      release_class(RWD);
+      wait_idle(6000, "tracker drained");
+    end
+
+    // a new enable takes the reset values
+    for (int p = 0; p < PORTS; p++) begin
+      port_disable(p);
+    end
+    cycles(30);
+    enable_all();
+    traffic_on(60);
+    cycles(300);
+    set_generators(1'b0);
+    wait_idle(6000, "traffic with the reset configuration");
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -2009,6 +2293,7 @@ module psb_tb;
 
   // Register access: reset values, read and write, errors, UNMATCHED, disable and enable in traffic
   task automatic test_ring();
+    int rises [PORTS];
     int ports [2];
     int unknown [5];
     unknown = '{'h06, 'h0f, 'h15, 'h20, 'hff};
@@ -2135,8 +2420,30 @@ module psb_tb;
     cycles(150);
     port_enable(1);
     cycles(100);
+
+    // writes of read-only registers fail and leave every port open
+    for (int p = 0; p < PORTS; p++) begin
+      rises[p] = sink_rises[p];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ring_expect_error(1'b1, p, BIST, 32'h0, "write of BIST on an enabled port");
+      ring_expect_error(1'b1, p, LINES, 32'h0, "write of LINES on an enabled port");
+      ring_expect_error(1'b1, p, ID, 32'h0, "write of ID on an enabled port");
+    end
+    cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      if (tx_active[p] !== 1'b1 || sink_rises[p] != rises[p]) begin
+        fail($sformatf("port %0d closed after writes of its read-only registers", p));
+      end
+    end
     set_generators(1'b0);
     wait_idle(6000, "traffic through disables");
+
+    // drain time of every port, each disabled while idle
+    for (int p = 0; p < PORTS; p++) begin
+      port_disable_timed(p);
+    end
+    enable_all();
 
     test_mode_check();
     traffic_on(50);
@@ -2165,6 +2472,22 @@ module psb_tb;
     mbist_pin_start(20000, 1'b0);
     for (int p = 0; p < PORTS; p++) begin
       ring_expect(p, BIST, (p == 0) ? bist_value(0, 1, 0, 1) : bist_value(0, 1, 0, 0), 32'hf, "BIST after a pin start");
+    end
+
+    // writes of read-only registers fail: no port opens, closes or starts a test
+    for (int p = 0; p < PORTS; p++) begin
+      bit [31:0] value;
+      value = (p == 0) ? 32'h0 : 32'h3;
+      ring_expect_error(1'b1, p, BIST, value, "write of BIST");
+      ring_expect_error(1'b1, p, LINES, value, "write of LINES");
+      ring_expect_error(1'b1, p, ID, value, "write of ID");
+      if (mbist_done !== 1'b1) begin
+        fail($sformatf("mbist_done fell after writes of the read-only registers of port %0d", p));
+      end
+    end
+    ring_expect(0, CTRL, 32'h1, 32'h3, "CTRL after writes of read-only registers");
+    if (tx_active[0] !== 1'b1) begin
+      fail("port 0 closed after writes of its read-only registers");
     end
 
     // over the ring on port 3, with ENABLE written while the test runs
@@ -2336,6 +2659,12 @@ module psb_tb;
     ring_transfer_cyc = 0;
     ring_last_length = 0;
     ring_max_length = 0;
+    ring_hold_rdata = 32'h0;
+    ring_hold_error = 1'b0;
+    ring_release_rcyc = -1;
+    core_release_ns = 0.0;
+    core_release_cyc = -1;
+    fill_tag = 0;
 
     cfg_reset_value[0] = 32'h1010_1010;
     cfg_reset_value[1] = 32'd192;
@@ -2376,6 +2705,8 @@ module psb_tb;
       sink_rises[p] = 0;
       sink_rise_cyc[p] = -1;
       ready_seen_cyc[p] = -1;
+      rx_high_cyc[p] = -1;
+      tx_fall_cyc[p] = -1;
       device_last_due[p] = 0;
       unique_line[p] = 0;
       window_rx[p] = 0;
