@@ -4,8 +4,10 @@ THREADS := 8
 
 include tools/tools.mk
 include tools/top.mk
+include tools/checks.mk
 -include model/model.mk
 include ci.mk
+include signoff.mk
 
 .PHONY: synth-psb_port floorplan-psb_port place-psb_port ci-flow equiv-psb_port \
 	check-floorplan-psb_port early-psb_port early-dolphin_psb early-dolphin_psb-placed sim model
@@ -44,8 +46,8 @@ early-psb_port: $(PORT)/5_place.odb
 early-dolphin_psb: $(BUILD)/dolphin_psb/synth/synth.v
 	signoff run signoff/dolphin_psb.toml --early $(BUILD)/dolphin_psb/synth/synth.v
 
-early-dolphin_psb-placed: $(BUILD)/dolphin_psb/4_place.odb
-	signoff run signoff/dolphin_psb.toml --early $(BUILD)/dolphin_psb/4_place.def
+early-dolphin_psb-placed: $(BUILD)/dolphin_psb/5_place.odb
+	signoff run signoff/dolphin_psb.toml --early $(BUILD)/dolphin_psb/5_place.def
 
 # Filled in with the testbench and the reference models
 sim:

@@ -1,0 +1,35 @@
+# Flat timing of a level in one mode (MODE): setup at SS, hold at SS and FF, exit 1 on negative slack
+source [file join [file dirname [info script]] flat_design.tcl]
+set out $::env(CHECK_DIR)
+file mkdir $out
+
+# The SRAMs have a typical view only, so they take twice the derate. The partition's constraints
+# say so, and the top's don't reach inside the partitions.
+foreach macro $macros {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Every driver must carry parasitics, or a partition copy was missed
+set misses 0
+report_parasitic_annotation > $out/annotation_$mode.txt
+set annotation [read [set file [open $out/annotation_$mode.txt]]]
+close $file
+foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
+    if {$count > 0} {
+        puts "flat $mode: $line"
+        incr misses
+    }
+}
+foreach {check corner} {max ss min ss min ff} {
+    set slack [worst_slack -$check -corner $corner]
+    set name [expr {$check eq "max" ? "setup" : "hold"}]
+    set verdict [expr {$slack >= 0 ? "pass" : "FAIL"}]
+    if {$slack < 0} { incr misses }
+    puts [format "flat %-5s %-5s %s  WNS %8.1f ps  TNS %10.1f ps  %s" $mode $name $corner $slack \
+        [total_negative_slack -$check -corner $corner] $verdict]
+    report_checks -path_delay $check -corner $corner -group_path_count 5 -digits 1 \
+        > $out/${mode}_${name}_$corner.txt
+}
+puts "flat timing $design $mode: [expr {$misses ? "FAIL" : "pass"}] ([llength $partitions] partition copies)"
+exit [expr {$misses ? 1 : 0}]

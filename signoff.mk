@@ -1,0 +1,21 @@
+# Full sign-off, outside CI: every level rebuilt to GDS, the sign-off command on each level in turn,
+# then the project's own checks at both levels. It takes hours.
+#
+# The two sign-off runs never overlap, since one run takes most of the machine's memory. Each step
+# runs even when an earlier one fails, so that one pass lists every miss. The recursive make
+# stands on a line of its own, because make -n still runs such a line.
+
+SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+
+.PHONY: signoff signoff-build
+
+signoff: signoff-build
+	rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/psb_port.toml || echo "psb_port: sign-off" >> $(SIGNOFF_MISSES)
+	signoff run signoff/dolphin_psb.toml || echo "dolphin_psb: sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k $(addprefix checks-,$(CHECK_LEVELS)) || echo "own checks" >> $(SIGNOFF_MISSES)
+	@if test -s $(SIGNOFF_MISSES); then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "signoff: both levels and the own checks passed"
+
+# Partition to GDS with its views, then the top to GDS
+signoff-build: route-psb_port gds-psb_port views-psb_port route-dolphin_psb gds-dolphin_psb
