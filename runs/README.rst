@@ -1,0 +1,38 @@
+Runs
+====
+
+One row a run that decided something, newest last in each level. Setup is the
+worst slack at SS, hold at FF, both from the flow's own timer unless the stage
+says sign-off. Overflow is global-route overflow; DRC is the router's markers.
+Area is the standard-cell area without fill. A record of each run is beside
+this file.
+
+psb_port
+--------
+
+==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
+Run                         Stage           WNS (ps)  TNS     Hold    Overflow  DRC    Area um2  Record
+==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
+48 tracker entries          placed          +68.1     0       -9.6    --        --     12,331    (first placement)
+32 entries, outline fixed   placed          +67.7     0       -9.8    --        --     5,573     ``psb_port_clock_tree.rst``
+first tree                  clock tree      +37.3     0       +10.0   --        --     --        ``psb_port_clock_tree.rst``
+hold on extracted wires     routed          +68.8     0       +12.2   0         0      --        ``psb_port_hold_repair.rst``
+bank gap                    routed          --        --      --      0         4 → 0  --        ``psb_port_sram_spacing.rst``
+port buffers kept           sign-off        +88.3     0       +11.6   0         0      --        ``psb_port_port_buffers.rst``,
+                                                                                                 ``psb_port_signoff_physical.rst``
+whole sign-off              sign-off        +88.3     0       +11.6   0         0      5,573     ``psb_port_signoff_full.rst``
+grid without corridor       sign-off        +105.0    0       +10.8   0         0      --        ``psb_port_ir_drop.rst``
+==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
+
+dolphin_psb
+-----------
+
+==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
+Run                         Stage           WNS (ps)  TNS     Hold    Overflow  DRC    Area um2  Record
+==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
+views of placed partition   placed          -41.0     -81.8   +9.5    --        --     7,162     (first placement)
+crosstalk cures on          global route    -408      --      --      yes       --     --        ``dolphin_psb_global_route.rst``
+crosstalk cures off         global route    +44.8     0       +10.1   0         --     --        ``dolphin_psb_global_route.rst``
+pins clear of straps, ECO   routed          +72.9     0       +12.2   0         0      --        ``dolphin_psb_route.rst``
+flat with all copies        flat timing     +95.9     0       +8.0    --        --     --        ``dolphin_psb_flat_timing.rst``
+==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
