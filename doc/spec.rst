@@ -40,7 +40,7 @@ E2     beat 1 written to bank ``1-k``; depth in the allocator's input register; 
        old tail's descriptor written
 E3     grant registered in the allocator                                           top
 E4     grant in the source partition's grant register                              egress
-E5     store reads beat 0 at the head line of the granted queue; head refilled      store,
+E5     store reads beat 0 at the head line of the granted queue; head refilled     store,
        (descriptor read or tail bypass); depth register updated                    queues
 E6     beat 0 in the ``xbar_out`` register; store reads beat 1                     egress
 E7     beat 0 in the crossbar input stage beside the source                        top
