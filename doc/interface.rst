@@ -260,7 +260,7 @@ Reset           Effect of that reset alone                                     M
                 ``tx_active`` are low; configuration is kept;
                 CORE_RESET_SEEN is set; a ring access to a core register
                 fails; the pass-through bus keeps running
-``ring_rst_n``  a ring access in progress is lost with no response, and the   4 ``ring_clk`` cycles
+``ring_rst_n``  a ring access in progress is lost with no response, and the    4 ``ring_clk`` cycles
                 configuration returns to its reset values; traffic goes on
                 with the copy taken at the last enable
 ==============  =============================================================  ==========================
