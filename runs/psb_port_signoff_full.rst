@@ -29,10 +29,10 @@ is fixed in ``psb_port_ir_drop.rst`` (0.26% and 0.20% after). The surviving
 mutants are answered by new bench runs; the record row waits for a whole run
 with ``--record`` on the final layout.
 
-=============  ============  ===================
-Check          First run     Now
-=============  ============  ===================
-crossings      1,657 unlisted  listed (not rerun whole)
-ir VDD / VSS   5.70% / 4.85%   0.26% / 0.20%
-mutants        22 of 30        see ``signoff/pending``
-=============  ============  ===================
+=============  ================  ========================
+Check          First run         Now
+=============  ================  ========================
+crossings      1,657 unlisted    listed (not rerun whole)
+ir VDD / VSS   5.70% / 4.85%     0.26% / 0.20%
+mutants        22 of 30          see ``signoff/pending``
+=============  ================  ========================
