@@ -1,5 +1,6 @@
 # Routed DEF to GDS, the cells kept as instances of the kit's layouts.
 # klayout -zz -r scripts/stream_gds.py -rd routed=DEF -rd out=GDS -rd lefs="TECH.lef CELLS.lef ..." -rd cells="A.gds ..."
+# Optional: -rd blocks="BLOCK.gds ...", the streamed layouts of hardened blocks placed in the DEF
 import os
 import sys
 
@@ -27,6 +28,13 @@ top = layout.top_cell()
 # A LEF macro with FOREIGN becomes an empty cell; the kit's GDS fills it by name
 for path in cells.split():
     layout.read(path)
+
+# A block's GDS holds its own copies of the kit's cells, which are skipped, since their content
+# is already read; the block's own cell is still empty and is filled
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for path in globals().get("blocks", "").split():
+    layout.read(path, block_options)
 
 empty = sorted(cell.name for cell in layout.each_cell()
                if cell.is_empty() and cell.cell_index() != top.cell_index() and not cell.name.startswith("fakeram"))

@@ -3,7 +3,7 @@
 # each crosses the edge channel straight: the left edge for ports 0 to 3, the right edge for 4 to 7.
 # The pass-through bus of each column enters at the north edge above its first partition's input
 # pins and leaves at the south edge below its last partition's output pins. Clocks, resets, ring,
-# memory BIST, scan and test ports sit on the south edge of the spine.
+# memory BIST, test and the other scan ports sit on the south edge of the spine.
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
@@ -37,6 +37,16 @@ foreach {column first last} {l 0 3 r 4 7} {
     }
 }
 
+# The scan ports of the northern partitions' chains (P0, P1, P4 and P5) sit on the north edge of the
+# spine instead, since from the south edge their paths cross 500 to 700 um of spine in one cycle
+set north {}
+foreach port {0 1 4 5} {
+    for {set chain [expr {8 * $port}]} {$chain < 8 * $port + 8} {incr chain} {
+        lappend north "scan_in\[$chain\]" "scan_out\[$chain\]"
+        lappend placed "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+}
+
 set placed [lsort $placed]
 set rest {}
 foreach term [$block getBTerms] {
@@ -45,5 +55,19 @@ foreach term [$block getBTerms] {
         lappend rest [$term getName]
     }
 }
+set_io_pin_constraint -region top:[expr {$spine_x0 + 2}]-[expr {$spine_x1 - 2}] -pin_names $north
 set_io_pin_constraint -region bottom:[expr {$spine_x0 + 2}]-[expr {$spine_x1 - 2}] -pin_names $rest
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The spine's ports on the north and south edges are on M3, since M5 carries the supply straps
+# there. The straps (pairs 0.312 um wide every 5.4 um from x = 0.3 um, as in pdn.tcl) stand on via
+# stacks at every rail, the edge rows' too, whose M3 pads reach the die edge: pins keep 0.15 um
+# clear of them.
+set excluded {}
+for {set strap 0} {0.3 + $strap * 5.4 < $die_w} {incr strap} {
+    set x0 [expr {0.3 + $strap * 5.4 - 0.15}]
+    set x1 [expr {0.3 + $strap * 5.4 + 0.312 + 0.15}]
+    if {$x1 < $spine_x0 || $x0 > $spine_x1} continue
+    foreach edge {top bottom} {
+        lappend excluded -exclude $edge:$x0-$x1
+    }
+}
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 4 -min_distance_in_tracks {*}$excluded
