@@ -529,8 +529,10 @@ Each link port sits on the die edge level with its partition's link pin and on
 the same layer, so it crosses the edge channel straight. The pass-through bus
 enters each column at the north edge above its first partition's input pins
 and leaves at the south edge below its last partition's output pins. The
-clocks, resets, ring, memory BIST, scan and test ports sit on the south edge
-of the spine.
+clocks, resets, ring, memory BIST and test ports sit on the south edge of the
+spine, with the scan ports of the southern partitions' chains and the top's
+own; the scan ports of the chains of P0, P1, P4 and P5 sit on the north edge,
+which saves them 700 um of spine.
 
 Top power grid
 ~~~~~~~~~~~~~~

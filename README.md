@@ -10,36 +10,44 @@ the same line. Each port is one hardened partition, `psb_port`, placed eight
 times; the top level, `dolphin_psb`, holds the crossbar, the allocator, the
 register ring master, the reset synchronizers and test access.
 
-<img src="runs/dolphin_psb_place.png" width="150" alt="placed top level: eight partitions in two columns beside the crossbar spine">
+<img src="runs/dolphin_psb_route.png" width="150" alt="routed top level: eight partitions in two columns beside the crossbar spine">
 
-The top level as placed (`make place-dolphin_psb`): partitions in two columns
-of four, the right column mirrored, the crossbar stages and allocator in the
+The routed top level (`make route-dolphin_psb`): partitions in two columns of
+four, the right column mirrored, the crossbar stages and allocator in the
 spine.
 
-**Status: not signed off.** Both levels are placed at full size from the
-scripts in this repository, and the partition is also routed. The whole
-sign-off has not yet passed at either level; the misses are listed in
-`signoff/pending` and `tb/pending`.
+**Status: not signed off.** Both levels are routed at full size from the
+scripts in this repository, with GDS. The whole sign-off has run at both
+levels but has not given SIGNOFF PASS at either; every miss is listed in
+`signoff/pending` (the sign-off command accepts one list, so bench misses
+stand there too).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0 | +67.7 ps placed; +72.3 ps routed (flow's own timer) | `make place-psb_port`, `make route-psb_port` |
-| Core clock, setup at SS, top | 1.25 ns, WNS >= 0 | -41.0 ps placed (views of the placed partition) | `make place-dolphin_psb` |
-| Hold at FF, partition | >= 0 | +11.9 ps routed | `make route-psb_port` |
+| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0 | +67.7 ps placed; +105.0 ps at sign-off | `runs/psb_port_ir_drop.rst` |
+| Hold at FF, partition | >= 0 | +10.8 ps at sign-off | `runs/psb_port_ir_drop.rst` |
+| Core clock, setup at SS, top | 1.25 ns, WNS >= 0 | -41.0 ps first placement; +66.8 ps at sign-off (physical items) | `runs/dolphin_psb_route.rst` |
+| Hold at FF, top | >= 0 | +12.1 ps at sign-off (physical items) | `runs/dolphin_psb_route.rst` |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup +95.9 ps, hold +32.4 ps SS, +8.0 ps FF (functional mode); 43 drivers at the partition boundary lack parasitics, so the script still fails | `runs/dolphin_psb_flat_timing.rst` |
 | Sustained throughput, every port and direction | 25.6 GB/s | 25.6 GB/s (`bench_port_gbps`) | bench `test=workload` |
 | Latency, empty queue | at most 12 cycles | 11 cycles | bench `test=latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run ... --only bench` |
-| Mutants, all modules / control | 85% / 70% | 73% / 80% (top level) | `signoff run ... --only mutants` |
-| Partition utilization | 52% | 50.8% placed, 54% routed | `scripts/check_floorplan.tcl` |
-| Top channels | at most 10 um | 8.0 to 8.2 um | top floorplan |
-| SLVT share | at most 32% of cells | 1.1% partition (placed), 0.6% routed | stage reports |
+| Mutants, all modules / control | 85% / 70% | top draw 93% / 95%; partition draw 73% / 95% | `signoff run ... --only mutants` |
+| Coverage, lines / branches | 90% / 90% | 99.5% / 99.4% | `signoff run ... --only coverage` |
+| Partition utilization | 52% | 50.8% placed, 54.5% routed | `scripts/check_floorplan.tcl`, `scripts/targets.tcl` |
+| Top channels | at most 10 um | at most 8.16 um | `scripts/targets.tcl` |
+| SLVT share | at most 32% of cells | 0.5% partition, 4.5% top (final netlists) | `scripts/targets.tcl` |
 | Layers | partition to M6, top to M7, M8/M9 power | as set in the flow | `scripts/check_floorplan.tcl` |
-| Cells, partition | 25,000 planned, 50,000 limit | 24,584 synthesized, 32,337 placed | synthesis, placement |
-| Cells, top | 18,000 planned, 36,000 limit | 23,605 synthesized, 58,014 placed | synthesis, placement |
-| SRAMs | 80 | 80 (10 a partition) | floorplan |
-| Static IR drop at 1.25 x peak | 3% (0.5% partition, 1.9% top at workload power) | not yet measured | sign-off `ir` |
+| Cells, partition | 25,000 planned, 50,000 limit | 24,584 synthesized, 36,234 routed | synthesis, `scripts/targets.tcl` |
+| Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 99,740 routed (about 31,700 hold buffers) | synthesis, `runs/dolphin_psb_route.rst` |
+| Placed cells, whole block | about 218,000 | 387,088 | `scripts/targets.tcl` |
+| SRAMs | 80 | 80 (10 a partition) | `scripts/targets.tcl` |
+| Static IR drop, partition | 0.5% at workload power | 0.26% VDD, 0.20% VSS | `runs/psb_port_ir_drop.rst` |
+| Static IR drop, top | 1.9% at workload power | see `runs/dolphin_psb_signoff_full.rst` | sign-off `ir` |
+| Scan shift through every chain | all chains flush | 8 of 8 partition, 72 of 72 top | `scripts/scan_flush.py` |
+| Control outputs known after reset (four states) | none unknown | 14 of 14 partition, 38 of 38 top | `scripts/reset_bench.py` |
 
 `TRACKER_ENTRIES` is 32: at 48 entries the partition synthesized to 29,267
 cells, at 32 to 24,584, nearest the planned 25,000 (see `doc/spec.rst`).
@@ -60,9 +68,16 @@ tools listed in `tools/README.rst`, which says which tool runs each step.
 | `make place-dolphin_psb` | top: synthesis, floorplan, grid, placement |
 | `make equiv-psb_port` | equivalence of the CI netlist with the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each level, then the own checks |
 
 `build/` is not part of the repository; make it a link to a cache folder if
 the results should outlive the checkout.
+
+CI (`make ci`) takes well over the 20 minutes aimed at: the bench of the
+whole block and the mutants at both levels take most of it (about 15 minutes
+for the top's mutants on 4 cores). The figures in the table name the run that
+made them; the partition figures come from its layout after the power-grid
+change, the top's from its final layout.
 
 ## Documents
 
