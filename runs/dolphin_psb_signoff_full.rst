@@ -21,3 +21,18 @@ The static drop of the top passed its 1.9% share, fed at the bumps. The
 remaining checks (mutants, gatesim, drc, clocks, routing, levels, record) had
 not reported; ``levels`` is bound to stay open until the partition's whole run
 says PASS.
+
+Later in the same run, routing passed (6 of 6) and gatesim failed on every
+run from the all-ones start::
+
+    FAIL  gatesim      0 of 24 items passed, 4031 s
+            fail synth/test=workload: fails from ones: %Error: psb_tracker.sv:582: Assertion failed
+            in psb_tb.dut.u_u_port0.u_tracker.youngest_unique
+
+The partitions are simulated as their RTL here. From all ones, the two flops
+of each reset pipeline hold 1, so the partitions run for two cycles with every
+flop at 1 before the synchronized reset reaches them, and the tracker's
+assertions see several youngest writes at once. The design's outputs are not
+judged then, but an assertion counts as a failure. The next fix is to keep the
+assertions off until a reset has been seen, without adding logic to the
+design.
