@@ -1389,7 +1389,7 @@ module psb_tb;
   endtask
 
   // Every port offers flits of one class to port p+shift, whose link layer holds that class's credits
-  task automatic fill_class(int cls, int shift, int count);
+  task automatic fill_class(int cls, int shift, int count, bit nocpl = 1'b0);
     for (int p = 0; p < PORTS; p++) begin
       sink_hold[p][cls] = 1'b1;
     end
@@ -1398,7 +1398,7 @@ module psb_tb;
       d = (p + shift) % PORTS;
       for (int i = 0; i < count; i++) begin
         if (cls == REQ || cls == RWD) begin
-          void'(new_request(p, cls, pick_host(d, p), d, fresh_line(p), 1'b0));
+          void'(new_request(p, cls, pick_host(d, p), d, fresh_line(p), nocpl));
         end else begin
           void'(new_completion(p, cls, pick_host(p, d), 16'h8000 + fill_tag));
           fill_tag++;
@@ -1416,7 +1416,9 @@ module psb_tb;
       if (held != expected[p]) begin
         string unit;
         unit = entries ? "tracker entries" : "lines";
-        fail($sformatf("%s: port %0d holds %0d %s %s, expected %0d", what, p, held, class_name(cls), unit, expected[p]));
+        fail($sformatf("%s: port %0d holds %0d %s %s, expected %0d (tracker entries of REQ %0d, RWD %0d, rx_ready %b)",
+                       what, p, held, class_name(cls), unit, expected[p], sb.open_requests_at(p, REQ),
+                       sb.open_requests_at(p, RWD), rx_ready[p]));
       end
       if (rx_queue[p][cls].size() == 0) begin
         fail($sformatf("%s: port %0d took every %s offered", what, p, class_name(cls)));
@@ -1439,14 +1441,36 @@ module psb_tb;
   endtask
 
   // One class fills its reservation and the shared pool of every port, a second class then only its
-  // reservation; both drain again
-  task automatic pool_round(int first, int second, int shift, int lines_port);
+  // reservation; both drain again. With full set, REQ and then RWD take their reserved lines in
+  // between, which with the reset configuration holds every line of the store. Flits that leave on
+  // credits returned earlier must not keep tracker entries that the count below leaves out, so the
+  // REQs get no completion, the RWDs' NDRs come back before the second class stalls, and the RWDs
+  // come last because their entries are freed late and may leave reserved ones unused.
+  task automatic pool_round(int first, int second, int shift, int lines_port, bit full = 1'b0);
     int first_lines [PORTS];
     int second_lines [PORTS];
+    int request_lines [PORTS][2];
     int most;
     for (int p = 0; p < PORTS; p++) begin
+      int shared_entries;
       first_lines[p] = pool_reserved(p, first) + pool_shared(p);
       second_lines[p] = pool_reserved(p, second);
+      shared_entries = TRACKER_ENTRIES - sb.reserved[p][REQ] - sb.reserved[p][RWD];
+      request_lines[p][REQ] = pool_reserved(p, REQ);
+      if (request_lines[p][REQ] > sb.reserved[p][REQ] + shared_entries) begin
+        request_lines[p][REQ] = sb.reserved[p][REQ] + shared_entries;
+      end
+      if (request_lines[p][REQ] > sb.reserved[p][REQ]) begin
+        shared_entries -= request_lines[p][REQ] - sb.reserved[p][REQ];
+      end
+      request_lines[p][RWD] = pool_reserved(p, RWD);
+      if (request_lines[p][RWD] > sb.reserved[p][RWD] + shared_entries) begin
+        request_lines[p][RWD] = sb.reserved[p][RWD] + shared_entries;
+      end
+      if (!full) begin
+        request_lines[p][REQ] = 0;
+        request_lines[p][RWD] = 0;
+      end
     end
     most = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -1454,16 +1478,31 @@ module psb_tb;
     end
     fill_class(first, shift, most + 40);
     expect_held(first, first_lines, 1'b0, "pool of one class full");
+    if (full) begin
+      for (int c = REQ; c <= RWD; c++) begin
+        int held [PORTS];
+        for (int p = 0; p < PORTS; p++) begin
+          held[p] = request_lines[p][c];
+        end
+        fill_class(c, shift + 3 - c, held[0] + 40, c == REQ);
+        expect_held(c, held, 1'b0, "reserved request lines with the shared pool full");
+      end
+    end
     fill_class(second, shift + 1, second_lines[0] + 24);
     expect_held(second, second_lines, 1'b0, "reserved lines with the shared pool full");
     expect_held(first, first_lines, 1'b0, "pool of one class full");
     for (int i = 0; i < 2; i++) begin
       int p;
       p = (lines_port + 4 * i) % PORTS;
-      ring_expect(p, LINES, 32'(first_lines[p] + second_lines[p]), 32'h1ff, "lines held with two classes stalled");
+      ring_expect(p, LINES, 32'(first_lines[p] + second_lines[p] + request_lines[p][REQ] + request_lines[p][RWD]),
+                  32'h1ff, full ? "lines held with every class stalled" : "lines held with two classes stalled");
     end
     release_class(first);
     release_class(second);
+    if (full) begin
+      release_class(REQ);
+      release_class(RWD);
+    end
     wait_idle(6000, "pools drained");
     ring_expect(lines_port, LINES, 32'h0, 32'h1ff, "lines after the pools drained");
   endtask
@@ -1481,6 +1520,24 @@ module psb_tb;
     cycles(length);
     set_generators(1'b0);
     wait_idle(8000, "all-to-all traffic on one or two credits");
+  endtask
+
+  // Port 0 offers requests of one class to port dest, whose link layer holds that class's credits;
+  // once nothing more is taken, exactly expected of them must be in the block
+  task automatic stall_count(int cls, int dest, bit nocpl, int count, int expected, string what);
+    int held;
+    sink_hold[dest][cls] = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      void'(new_request(0, cls, pick_host(dest, 0), dest, fresh_line(0), nocpl));
+    end
+    wait_settled(3000);
+    held = live_count(0, cls);
+    if (held != expected) begin
+      fail($sformatf("%s: port 0 holds %0d %s flits, expected %0d", what, held, class_name(cls), expected));
+    end
+    if (rx_queue[0][cls].size() == 0) begin
+      fail($sformatf("%s: port 0 took every %s offered", what, class_name(cls)));
+    end
   endtask
 
   // Disable an idle port and time the fall of tx_active against the last slot with rx_ready high
@@ -1736,8 +1793,30 @@ module psb_tb;
     agents_default();
     ring_cycles(6);
     enable_all();
-    pool_round(DRS, NDR, 3, 3);
+    pool_round(DRS, NDR, 3, 3, 1'b1);
     pool_round(NDR, DRS, 5, 1);
+
+    // DRS from port 0 towards port 3, whose link layer holds DRS credits, with two DRS to port 2 among
+    // them every eight lines; those leave at once and free two lines among held ones, which the next
+    // takes must find (lines are taken lowest first, so they land on lines 8k+4 and 8k+5)
+    begin
+      int leaving;
+      sink_hold[3][DRS] = 1'b1;
+      leaving = sink_returned[3][DRS] - sink_received[3][DRS];
+      for (int i = 0; i < leaving + 168; i++) begin
+        if (i >= leaving && (i - leaving) % 8 == 4) begin
+          void'(new_completion(0, DRS, pick_host(0, 2), 16'he000 + 2 * i));
+          void'(new_completion(0, DRS, pick_host(0, 2), 16'he001 + 2 * i));
+        end
+        void'(new_completion(0, DRS, pick_host(0, 3), 16'he400 + i));
+      end
+      wait_settled(3000);
+      if (live_count(0, DRS) != 168) begin
+        fail($sformatf("port 0 holds %0d DRS lines towards a stalled port, expected 168", live_count(0, DRS)));
+      end
+      sink_hold[3][DRS] = 1'b0;
+      wait_idle(4000, "lines freed among held ones");
+    end
 
     // fill the DRS share of port 5's pool towards port 2, whose link layer holds DRS credits
     sink_hold[2][DRS] = 1'b1;
@@ -1805,6 +1884,33 @@ module psb_tb;
     end
     sink_hold[4][RWD] = 1'b0;
     wait_idle(8000, "tracker exhaustion");
+
+    // 5 entries reserved for REQ and none for RWD: RWD takes every shared entry, REQ then its reservation
+    port_disable(0);
+    cfg_write(0, 2, 32'h0000_0005);
+    port_enable(0);
+    stall_count(RWD, 4, 1'b0, 60, TRACKER_ENTRIES - 5, "RWD on the shared tracker entries");
+    stall_count(REQ, 5, 1'b1, 30, 5, "REQ on its 5 reserved tracker entries");
+    sink_hold[4][RWD] = 1'b0;
+    sink_hold[5][REQ] = 1'b0;
+    wait_idle(4000, "tracker reservations");
+
+    // nocpl REQs in every tracker entry, twice, so that an entry not freed at the grant shows
+    for (int round = 0; round < 2; round++) begin
+      stall_count(REQ, 5, 1'b1, TRACKER_ENTRIES + 24, TRACKER_ENTRIES, "nocpl REQs in every tracker entry");
+      sink_hold[5][REQ] = 1'b0;
+      wait_idle(4000, "nocpl REQs in every tracker entry");
+    end
+
+    // RWD on a line pool of 4 reserved and 8 shared lines, fewer than its tracker entries
+    port_disable(0);
+    cfg_write(0, 0, 32'h1010_0410);
+    cfg_write(0, 1, 32'd8);
+    port_enable(0);
+    stall_count(RWD, 4, 1'b0, 40, 12, "RWD on a small line pool");
+    ring_expect(0, LINES, 32'd12, 32'h1ff, "lines held by RWD on a small line pool");
+    sink_hold[4][RWD] = 1'b0;
+    wait_idle(4000, "RWD on a small line pool");
   endtask
 
   // ------------------------------------------------------------------------------------------

@@ -34,7 +34,7 @@ stand there too).
 | Sustained throughput, every port and direction | 25.6 GB/s | 25.6 GB/s (`bench_port_gbps`) | bench `test=workload` |
 | Latency, empty queue | at most 12 cycles | 11 cycles | bench `test=latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run ... --only bench` |
-| Mutants, all modules / control | 85% / 70% | top draw 93% / 95%; partition draw 73% / 95% | `signoff run ... --only mutants` |
+| Mutants, all modules / control | 85% / 70% | top draw 93% / 95%; partition draw 93% / 95% | `signoff run ... --only mutants` |
 | Coverage, lines / branches | 90% / 90% | 99.5% / 99.4% | `signoff run ... --only coverage` |
 | Partition utilization | 52% | 50.8% placed, 54.5% routed | `scripts/check_floorplan.tcl`, `scripts/targets.tcl` |
 | Top channels | at most 10 um | at most 8.16 um | `scripts/targets.tcl` |
