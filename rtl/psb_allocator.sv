@@ -246,11 +246,16 @@ module psb_allocator
     end
   end
 
+  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
+  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
+  logic asserts_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+
   // A grant never reaches beyond the depth that its match saw
   for (genvar d = 0; d < PORTS; d++) begin : g_check
     for (genvar s = 0; s < PORTS; s++) begin : g_source
       for (genvar c = 0; c < CLASSES; c++) begin : g_class
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
           phase & pick[d][s] & pick_class[d][c]
           |-> (depth_q[s][2*(CLASSES*d+c) +: 2] >= ((match[d][s] & match_class[d][c]) ? 2'd2 : 2'd1)));
       end
@@ -259,7 +264,8 @@ module psb_allocator
 
   // One source for each destination and one destination for each source
   for (genvar p = 0; p < PORTS; p++) begin : g_single
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(pick[p]) & $onehot0(accept[p]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                     $onehot0(pick[p]) & $onehot0(accept[p]));
   end
 
 endmodule

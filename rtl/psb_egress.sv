@@ -252,9 +252,16 @@ module psb_egress
     end
   end
 
+  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
+  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
+  logic asserts_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+
   // Grants come in phase 0 and first beats from the crossbar in phase 1
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc_grant_valid |-> !phase);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) xbar_in_valid && xbar_in_first |-> phase);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tx_valid |-> tx_active);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   alloc_grant_valid |-> !phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   xbar_in_valid && xbar_in_first |-> phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) tx_valid |-> tx_active);
 
 endmodule

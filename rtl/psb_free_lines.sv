@@ -96,9 +96,15 @@ module psb_free_lines
     take_line <= {first_group, group_lowest[first_group]};
   end
 
+  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
+  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
+  logic asserts_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+
   // A line is handed out only while free, and returned only while held
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> free[take_line]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> !free[release_line]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && release_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) take |-> free[take_line]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   release_valid |-> !free[release_line]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) !(take && release_valid));
 
 endmodule

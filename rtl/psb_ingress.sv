@@ -173,9 +173,16 @@ module psb_ingress
     end
   end
 
+  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
+  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
+  logic asserts_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+
   // The second beat follows its first, and a release never meets an arrival
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> link_rx_valid && !link_rx_first);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && rel_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (take || rel_valid) |-> phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   take |-> link_rx_valid && !link_rx_first);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) !(take && rel_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   (take || rel_valid) |-> phase);
 
 endmodule

@@ -103,11 +103,17 @@ module psb_pools
     end
   end
 
+  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
+  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
+  logic asserts_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+
   // No pool is overdrawn and no return finds its pool empty
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && release_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) shared_take |-> shared_room);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) shared_release |-> shared_used != '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) !(take && release_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) shared_take |-> shared_room);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   shared_release |-> shared_used != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
     release_valid && !release_pool |-> reserved_used[release_class] != '0);
 
 endmodule

@@ -248,19 +248,27 @@ module psb_queues
     .bist_error  (bist_error)
   );
 
+  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
+  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
+  logic asserts_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+
   // A grant always finds a line in its queue
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) deq_valid |-> depth[deq_queue] != 2'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   deq_valid |-> depth[deq_queue] != 2'd0);
 
   // Links and grants in phase 1, descriptor writes in phase 0, so one write a slot
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (enq_valid || deq_valid) |-> phase);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) enq_valid |-> enq_maybe);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) desc_write_valid |-> !phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   (enq_valid || deq_valid) |-> phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) enq_valid |-> enq_maybe);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) desc_write_valid |-> !phase);
 
   // The descriptor SRAM is never read and written in one cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(desc_write_valid && refill_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   !(desc_write_valid && refill_read));
 
   // A line is linked only into a queue that does not already end with it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
     enq_valid && depth[enq_queue] != 2'd0 |-> tail[enq_queue][LINE_W-1:0] != enq_line);
 
 endmodule

@@ -120,9 +120,17 @@ module psb_store
 
   assign read_data = data_bank ? bank_data[1] : bank_data[0];
 
+  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
+  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
+  logic asserts_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+
   // Starts only in phase 1, and no bank is read and written in one cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_valid || read_valid) |-> phase);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_write[0] && bank_read[0]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_write[1] && bank_read[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   (write_valid || read_valid) |-> phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   !(bank_write[0] && bank_read[0]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                   !(bank_write[1] && bank_read[1]));
 
 endmodule

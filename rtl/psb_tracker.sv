@@ -579,17 +579,28 @@ module psb_tracker
     return intact && !walking && owner == ENTRIES - 1;
   endfunction
 
-  youngest_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(match));
-  completion_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(hit));
-  sram_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_pending_q && pop_valid_q));
-  admit_free_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) admit |-> $onehot(alloc & ~valid_q));
-  dequeue_linked : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
+  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
+  logic asserts_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+
+  youngest_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                                     $onehot0(match));
+  completion_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                                       $onehot0(hit));
+  sram_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                                     !(write_pending_q && pop_valid_q));
+  admit_free_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                                      admit |-> $onehot(alloc & ~valid_q));
+  dequeue_linked : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
                                     dequeue |-> $onehot(dequeued & valid_q & ~sent_q));
-  pools_counted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pools_counted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
                                    $countones(valid_q) + int'(req_return_cpl_q) + int'(rwd_return_cpl_q)
                                    + int'(shared_return_cpl_q) + int'(rwd_return_release_q) + int'(shared_return_release_q)
                                    == int'(req_used_q) + int'(rwd_used_q) + int'(shared_used_q));
-  releasing_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (releasing_q & ~(valid_q & held_q)) == '0);
-  lists_consistent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lists_intact());
+  releasing_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                                    (releasing_q & ~(valid_q & held_q)) == '0);
+  lists_consistent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+                                      lists_intact());
 
 endmodule
