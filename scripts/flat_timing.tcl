@@ -35,17 +35,36 @@ foreach partition $partitions {
     set_false_path -hold -from $configuration -to [get_clocks clk]
 }
 
-# Every driver must carry parasitics, or a partition copy was missed
+# Every driver with a load must carry parasitics, or a partition copy was missed. A driver with no
+# load (an adder's unused carry output) has no wire, so nothing is extracted for it.
 set misses 0
-report_parasitic_annotation > $out/annotation_$mode.txt
+report_parasitic_annotation -report_unannotated > $out/annotation_$mode.txt
 set annotation [read [set file [open $out/annotation_$mode.txt]]]
 close $file
-foreach {line count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-    if {$count > 0} {
-        puts "flat $mode: $line"
-        incr misses
+set unloaded 0
+set kind ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
+        set kind [expr {$partly eq "" ? "unannotated" : "partly annotated"}]
+        continue
     }
+    set name [string trim $line]
+    if {$name eq ""} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || $kind eq ""} {
+        puts "flat $mode: unparsed annotation line: $line"
+        incr misses
+        continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+    if {$loads eq "" && $kind eq "unannotated"} {
+        incr unloaded
+        continue
+    }
+    puts "flat $mode: $kind driver $name"
+    incr misses
 }
+puts "flat $mode: $unloaded unannotated drivers without a load"
 foreach {check corner} {max ss min ss min ff} {
     set slack [worst_slack -$check -corner $corner]
     set name [expr {$check eq "max" ? "setup" : "hold"}]
