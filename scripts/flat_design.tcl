@@ -57,6 +57,7 @@ close $file
 if {[regsub -all {\[at_mean_arrival } $text {[level_arrival } text] == 0} {
     error "flat: $sdc gives no port budget from the mean clock arrival"
 }
+file mkdir $::env(CHECK_DIR)
 set level_sdc $::env(CHECK_DIR)/[file tail $sdc]
 set file [open $level_sdc w]
 puts $file $text

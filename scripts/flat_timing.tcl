@@ -42,6 +42,7 @@ report_parasitic_annotation -report_unannotated > $out/annotation_$mode.txt
 set annotation [read [set file [open $out/annotation_$mode.txt]]]
 close $file
 set unloaded 0
+set lacking 0
 set kind ""
 foreach line [split $annotation "\n"] {
     if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
@@ -51,6 +52,7 @@ foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$name eq ""} { continue }
     set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
     if {$pin eq "" || $kind eq ""} {
         puts "flat $mode: unparsed annotation line: $line"
         incr misses
@@ -61,7 +63,10 @@ foreach line [split $annotation "\n"] {
         incr unloaded
         continue
     }
-    puts "flat $mode: $kind driver $name"
+    if {[incr lacking] <= 20} { puts "flat $mode: $kind driver $name" }
+}
+if {$lacking} {
+    puts "flat $mode: $lacking drivers with a load lack parasitics"
     incr misses
 }
 puts "flat $mode: $unloaded unannotated drivers without a load"
