@@ -1,9 +1,9 @@
 # The test command of the README, run by CI on a clean checkout (.ci/run)
 #
-# Function checks at both levels (lock, design, bench, mutants), the partition through global
-# placement and scan stitching with its constraint, macro and supply checks, the floorplan and
-# scan targets on the placed partition (and that check seen to fail on a bad DEF), equivalence of
-# the CI netlist with the RTL, and the early sign-off of each level.
+# Function checks at both levels (lock, design, bench, coverage, mutants), the partition through
+# global placement and scan stitching with its constraint, macro and supply checks, the floorplan
+# and scan targets on the placed partition (and that check seen to fail on a bad DEF), equivalence
+# of the CI netlist with the RTL, and the early sign-off of each level.
 
 CI_CORES := 12
 
@@ -15,10 +15,10 @@ ci: ci-function ci-layout
 ci-function: ci-function-dolphin_psb ci-function-psb_port
 
 ci-function-dolphin_psb:
-	signoff run signoff/dolphin_psb.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/dolphin_psb
+	signoff run signoff/dolphin_psb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/dolphin_psb
 
 ci-function-psb_port:
-	signoff run signoff/psb_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/psb_port
+	signoff run signoff/psb_port.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/psb_port
 
 ci-layout: ci-flow check-floorplan-psb_port ci-floorplan-selftest equiv-psb_port early-psb_port early-dolphin_psb
 
