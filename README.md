@@ -30,7 +30,7 @@ stand there too).
 | Hold at FF, partition | >= 0 | +10.8 ps at sign-off | `runs/psb_port_ir_drop.rst` |
 | Core clock, setup at SS, top | 1.25 ns, WNS >= 0 | -41.0 ps first placement; +66.8 ps at sign-off (physical items) | `runs/dolphin_psb_route.rst` |
 | Hold at FF, top | >= 0 | +12.1 ps at sign-off (physical items) | `runs/dolphin_psb_route.rst` |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup +95.9 ps, hold +32.4 ps SS, +8.0 ps FF (functional mode); 43 drivers at the partition boundary lack parasitics, so the script still fails | `runs/dolphin_psb_flat_timing.rst` |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup +67.3 ps, hold +32.4 ps SS, +12.1 ps FF (functional mode); shift mode setup +513.7 ps, hold +12.1 ps FF | `runs/dolphin_psb_flat_timing.rst` |
 | Sustained throughput, every port and direction | 25.6 GB/s | 25.6 GB/s (`bench_port_gbps`) | bench `test=workload` |
 | Latency, empty queue | at most 12 cycles | 11 cycles | bench `test=latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run ... --only bench` |
