@@ -5,7 +5,9 @@ One row a run that decided something, newest last in each level. Setup is the
 worst slack at SS, hold at FF, both from the flow's own timer unless the stage
 says sign-off. Overflow is global-route overflow; DRC is the router's markers.
 Area is the standard-cell area without fill. A record of each run is beside
-this file.
+this file. ``signoff.csv`` holds the main figures of each level's last whole
+sign-off; it is written by ``signoff run ... --record`` and compared by the
+sign-off's ``record`` check.
 
 psb_port
 --------
@@ -22,6 +24,7 @@ port buffers kept           sign-off        +88.3     0       +11.6   0         
                                                                                                  ``psb_port_signoff_physical.rst``
 whole sign-off              sign-off        +88.3     0       +11.6   0         0      5,573     ``psb_port_signoff_full.rst``
 grid without corridor       sign-off        +105.0    0       +10.8   0         0      --        ``psb_port_ir_drop.rst``
+whole sign-off, PASS        sign-off        +105.0    0       +10.8   0         0      5,579     ``psb_port_signoff_pass.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb
