@@ -173,10 +173,15 @@ module psb_ingress
     end
   end
 
-  // Assertions wait for the first reset, since a partition behind the top's reset pipeline runs a
-  // cycle or two on its power-up state. Only assertions read this, so synthesis removes it.
-  logic asserts_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) asserts_armed <= 1'b1;
+  // Assertions wait for a reset held over four edges. From power-up, the top's reset synchronizer
+  // and pipeline can give a unit a reset pulse of a cycle or two before the real one, with
+  // the rest of the design still unreset. Only assertions read these, so synthesis removes them.
+  logic [3:0] reset_history = '1;
+  logic       asserts_armed = 1'b0;
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n};
+    if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+  end
 
   // The second beat follows its first, and a release never meets an arrival
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
