@@ -73,11 +73,19 @@ tools listed in `tools/README.rst`, which says which tool runs each step.
 `build/` is not part of the repository; make it a link to a cache folder if
 the results should outlive the checkout.
 
-CI (`make ci`) takes well over the 20 minutes aimed at: the bench of the
-whole block and the mutants at both levels take most of it (about 15 minutes
-for the top's mutants on 4 cores). The figures in the table name the run that
+CI (`make ci`) runs the bench, coverage and mutants at both levels, then the
+partition's flow through placement, equivalence and the early sign-off. It
+takes close to or over the 20 minutes aimed at: the mutants at both levels
+take most of it. The figures in the table name the run that
 made them; the partition figures come from its layout after the power-grid
 change, the top's from its final layout.
+
+## RTL freeze
+
+The RTL is frozen at commit `1604d86` (assertions wait for a reset held over
+four edges), the last change that the first full pass called for. Both levels' layouts and
+sign-off runs are built from it. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 ## Documents
 
