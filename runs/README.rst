@@ -39,4 +39,5 @@ crosstalk cures off         global route    +44.8     0       +10.1   0         
 pins clear of straps, ECO   routed          +72.9     0       +12.2   0         0      --        ``dolphin_psb_route.rst``
 flat with all copies        flat timing     +95.9     0       +8.0    --        --     --        ``dolphin_psb_flat_timing.rst``
 flat on final netlist       flat timing     +67.3     0       +12.1   --        --     --        ``dolphin_psb_flat_timing.rst``
+whole sign-off, frozen RTL  sign-off        +66.8     0       +12.1   0         120    11,690    ``dolphin_psb_signoff_final.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
