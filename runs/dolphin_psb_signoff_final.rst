@@ -59,12 +59,16 @@ The 120 markers are short M4 edges (96 nm) in ten rows 0.384 um apart,
 between x = 85.4 and 99.4 um and y = 249.3 and 252.9 um. That area lies
 inside ``u_port2``, over its tracker SRAM (about 77 to 91 um and 54 to 58 um
 in the partition's own coordinates), where the partition's power grid has a
-macro grid of its own with M5 straps joined to the SRAM's M4 pins. The top's
-own shapes there are only its M7 to M9 grid. The partition's whole run passed
-drc on 47 of its 234 windows, which did not include this spot. The exact
-shape was not yet traced in the GDS; the next fix is in the partition's power
-grid (``flow/psb_port/pdn.tcl``), after which both levels are laid out and
-signed off again. The miss stands in ``signoff/pending``.
+macro grid of its own, M5 straps 0.216 um wide joined to the SRAM's M4 pins.
+The partition's GDS, read with KLayout over that area, holds 208 M4 shapes of
+0.216 by 0.096 um, all in the via array ``VIA_via4_5_216_96_2_1_250_58`` that
+pdngen made for that joint. No other via of the partition has such an M4
+shape (the others are 0.024 um tall). The partition's whole run passed drc on
+47 of its 234 windows, which did not include this spot, so every copy likely
+carries the same shapes. The next fix is the tracker grid's M4 to M5 joint in
+``flow/psb_port/pdn.tcl`` (a via with an odd-multiple M4 landing, or straps of
+the core's width), after which both levels are laid out and signed off again.
+The miss stands in ``signoff/pending``.
 
 This run wrote the top's figures to ``signoff.csv``. The drc check reported
 last, 109 minutes into the run.
