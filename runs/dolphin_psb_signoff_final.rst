@@ -65,9 +65,12 @@ The partition's GDS, read with KLayout over that area, holds 208 M4 shapes of
 pdngen made for that joint. No other via of the partition has such an M4
 shape (the others are 0.024 um tall). The partition's whole run passed drc on
 47 of its 234 windows, which did not include this spot, so every copy likely
-carries the same shapes. The next fix is the tracker grid's M4 to M5 joint in
-``flow/psb_port/pdn.tcl`` (a via with an odd-multiple M4 landing, or straps of
-the core's width), after which both levels are laid out and signed off again.
+carries the same shapes. The M4 landing is the whole overlap of a 0.216 um strap with
+the SRAM's 0.096 um pin. In a scratch run of the power-grid stage alone, the
+joint made with the kit's single-cut ``VIA45`` (``-fixed_vias``) got the same
+0.216 by 0.096 um M4 shape, so that is not the fix. The next attempt is a
+joint whose M4 landing is narrower than the pin, in ``flow/psb_port/pdn.tcl``,
+after which both levels are laid out and signed off again.
 The miss stands in ``signoff/pending``.
 
 This run wrote the top's figures to ``signoff.csv``. The drc check reported
