@@ -17,10 +17,14 @@ TOP_FLOOR := flow/common.tcl flow/dolphin_psb/floorplan.tcl flow/dolphin_psb/par
 	constraints/dolphin_psb.sdc $(TOP_VIEWS)
 TOP_PDN := flow/common.tcl flow/dolphin_psb/pdn.tcl flow/dolphin_psb/bump_grid.tcl \
 	flow/dolphin_psb/views.tcl constraints/dolphin_psb.sdc
+# Every stage that times the design reads the partitions' timing views, so their content is in
+# each stage's signature: a partition laid out again reruns the top from placement on, even where
+# its abstract, and so the top's floorplan, came out the same
 TOP_PLACE := flow/common.tcl flow/dolphin_psb/place.tcl flow/dolphin_psb/views.tcl \
-	flow/dolphin_psb/scan.tcl flow/psb_port/scan.tcl constraints/dolphin_psb.sdc tools/top_hook.tcl
+	flow/dolphin_psb/scan.tcl flow/psb_port/scan.tcl constraints/dolphin_psb.sdc tools/top_hook.tcl \
+	$(TOP_VIEWS)
 TOP_BACK := flow/common.tcl flow/dolphin_psb/views.tcl flow/dolphin_psb/report.tcl \
-	flow/psb_port/report.tcl constraints/dolphin_psb.sdc tools/top_hook.tcl
+	flow/psb_port/report.tcl constraints/dolphin_psb.sdc tools/top_hook.tcl $(TOP_VIEWS)
 TOP_CTS := $(TOP_BACK) flow/dolphin_psb/cts.tcl
 TOP_ROUTE := $(TOP_BACK) flow/dolphin_psb/route.tcl
 TOP_FINISH := $(TOP_BACK) flow/dolphin_psb/finish.tcl
