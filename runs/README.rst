@@ -25,6 +25,7 @@ port buffers kept           sign-off        +88.3     0       +11.6   0         
 whole sign-off              sign-off        +88.3     0       +11.6   0         0      5,573     ``psb_port_signoff_full.rst``
 grid without corridor       sign-off        +105.0    0       +10.8   0         0      --        ``psb_port_ir_drop.rst``
 whole sign-off, PASS        sign-off        +105.0    0       +10.8   0         0      5,579     ``psb_port_signoff_pass.rst``
+tracker grid 0.12 straps    sign-off        +98.5     0       +10.7   0         0      5,579     ``psb_port_tracker_grid.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb

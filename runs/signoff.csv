@@ -22,16 +22,16 @@ psb_port,bench_latency_cycles,11
 psb_port,bench_port_gbps,25.6
 psb_port,bench_workload_end_ns,4418.2
 psb_port,bench_workload_start_ns,1918.2
-psb_port,cell_area_um2,5579.24
+psb_port,cell_area_um2,5578.85
 psb_port,core_area_um2,21611.4
 psb_port,die_area_um2,22262
 psb_port,excepted_endpoints,1160
 psb_port,exceptions,24
-psb_port,hold_slack_ns,0.01077
+psb_port,hold_slack_ns,0.010683
 psb_port,max_delays_ns,11.25
 psb_port,period_ns,1.25
-psb_port,power_mw,45.3994
-psb_port,setup_slack_ns,0.104966
+psb_port,power_mw,45.3508
+psb_port,setup_slack_ns,0.098476
 psb_port,synth_cells,24574
 psb_port,timed_endpoints,30309
-psb_port,wire_length_um,360574
+psb_port,wire_length_um,360229

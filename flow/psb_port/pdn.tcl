@@ -25,8 +25,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Tracker SRAM
 # It draws about 4 mA through eight short M4 stripes a net, and only one M6 strap of each net
-# crosses it, so the core's straps left 7.7 mV at its pins. Wide M5 straps at 0.9 um take the
-# current up to that M6 strap from every part of the stripes.
+# crosses it, so the core's straps left 7.7 mV at its pins. M5 straps at 0.9 um take the current
+# up to that M6 strap from every part of the stripes. They are as wide as the core's (0.12 um),
+# so that their joints to the SRAM's 0.096 um stripes are the kit's two-cut VIA45 with a 0.024 um
+# M4 landing. Straps of 0.216 um got a generated via whose M4 landing filled the whole crossing,
+# 0.096 um tall, an even multiple of the M4 width, which the deck's M4.W.3 does not allow.
 set tracker {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
@@ -34,7 +37,7 @@ foreach inst [$block getInsts] {
     }
 }
 define_pdn_grid -name tracker -macro -instances $tracker -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
-add_pdn_stripe -grid tracker -layer M5 -width 0.216 -spacing 0.072 -pitch 0.9 -offset 0.3
+add_pdn_stripe -grid tracker -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.3
 add_pdn_connect -grid tracker -layers {M4 M5}
 add_pdn_connect -grid tracker -layers {M5 M6}
 
