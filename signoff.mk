@@ -6,13 +6,16 @@
 # stands on a line of its own, because make -n still runs such a line.
 
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+# Cores for each run: the top's whole run peaked near 25 GB at four
+SIGNOFF_JOBS_PORT := 8
+SIGNOFF_JOBS_TOP := 4
 
 .PHONY: signoff signoff-build
 
 signoff: signoff-build
 	rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/psb_port.toml || echo "psb_port: sign-off" >> $(SIGNOFF_MISSES)
-	signoff run signoff/dolphin_psb.toml || echo "dolphin_psb: sign-off" >> $(SIGNOFF_MISSES)
+	signoff run signoff/psb_port.toml -j $(SIGNOFF_JOBS_PORT) || echo "psb_port: sign-off" >> $(SIGNOFF_MISSES)
+	signoff run signoff/dolphin_psb.toml -j $(SIGNOFF_JOBS_TOP) || echo "dolphin_psb: sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k $(addprefix checks-,$(CHECK_LEVELS)) || echo "own checks" >> $(SIGNOFF_MISSES)
 	@if test -s $(SIGNOFF_MISSES); then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: both levels and the own checks passed"
