@@ -41,4 +41,5 @@ pins clear of straps, ECO   routed          +72.9     0       +12.2   0         
 flat with all copies        flat timing     +95.9     0       +8.0    --        --     --        ``dolphin_psb_flat_timing.rst``
 flat on final netlist       flat timing     +67.3     0       +12.1   --        --     --        ``dolphin_psb_flat_timing.rst``
 whole sign-off, frozen RTL  sign-off        +66.8     0       +12.1   0         120    11,690    ``dolphin_psb_signoff_final.rst``
+partition straps 0.12 um    sign-off        +26.3     0       +10.8   0         0      10,947    ``dolphin_psb_signoff_pass.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================

@@ -4,19 +4,19 @@ dolphin_psb,bench_latency_cycles,11
 dolphin_psb,bench_port_gbps,25.6
 dolphin_psb,bench_workload_end_ns,4418.2
 dolphin_psb,bench_workload_start_ns,1918.2
-dolphin_psb,cell_area_um2,11689.8
+dolphin_psb,cell_area_um2,10946.8
 dolphin_psb,core_area_um2,268269
 dolphin_psb,die_area_um2,268269
 dolphin_psb,excepted_endpoints,50
 dolphin_psb,exceptions,8
-dolphin_psb,hold_slack_ns,0.012141
+dolphin_psb,hold_slack_ns,0.010806
 dolphin_psb,max_delays_ns,11.25
 dolphin_psb,period_ns,1.25
-dolphin_psb,power_mw,430.634
-dolphin_psb,setup_slack_ns,0.066838
+dolphin_psb,power_mw,427.275
+dolphin_psb,setup_slack_ns,0.026298
 dolphin_psb,synth_cells,23600
 dolphin_psb,timed_endpoints,47668
-dolphin_psb,wire_length_um,3.25024e+06
+dolphin_psb,wire_length_um,3.25113e+06
 psb_port,bench_cycles,3586
 psb_port,bench_latency_cycles,11
 psb_port,bench_port_gbps,25.6

@@ -16,41 +16,43 @@ The routed top level (`make route-dolphin_psb`): partitions in two columns of
 four, the right column mirrored, the crossbar stages and allocator in the
 spine.
 
-**Status: not signed off.** Both levels are routed at full size from the
-scripts in this repository, with GDS, from the frozen RTL. The partition's
-whole sign-off says SIGNOFF PASS. The top's whole run passed every check but
-drc, which found 120 markers of one M4 width rule over a partition's tracker
-SRAM (`runs/dolphin_psb_signoff_final.rst`); that miss stands in
-`signoff/pending`. `make signoff` has not yet been run end to end on a clean
-checkout.
+**Status: both levels say SIGNOFF PASS.** Both levels are routed at full size
+from the scripts in this repository, with GDS, from the frozen RTL. The
+partition's whole sign-off (`runs/psb_port_tracker_grid.rst`) and the top's
+(`runs/dolphin_psb_signoff_pass.rst`) passed on the same layouts, after the
+partition's tracker SRAM straps were narrowed to clear the M4.W.3 markers of
+the earlier top run (`runs/dolphin_psb_signoff_final.rst`). Open: `make
+signoff` has been run on a clean checkout only up to GDS (`make
+signoff-build`, same flow figures); its two sign-off runs and own checks were
+not run end to end there.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0 | +67.7 ps placed; +105.0 ps at sign-off | `runs/psb_port_signoff_pass.rst` |
-| Hold at FF, partition | >= 0 | +10.8 ps at sign-off | `runs/psb_port_signoff_pass.rst` |
-| Core clock, setup at SS, top | 1.25 ns, WNS >= 0 | -41.0 ps first placement; +66.8 ps at sign-off | `runs/dolphin_psb_signoff_final.rst` |
-| Hold at FF, top | >= 0 | +12.1 ps at sign-off | `runs/dolphin_psb_signoff_final.rst` |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup +67.3 ps, hold +32.4 ps SS, +12.1 ps FF (functional mode); shift mode setup +513.7 ps, hold +12.1 ps FF | `runs/dolphin_psb_flat_timing.rst` |
+| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0 | +67.7 ps placed; +98.5 ps at sign-off | `runs/psb_port_tracker_grid.rst` |
+| Hold at FF, partition | >= 0 | +10.7 ps at sign-off | `runs/psb_port_tracker_grid.rst` |
+| Core clock, setup at SS, top | 1.25 ns, WNS >= 0 | -41.0 ps first placement; +26.3 ps at sign-off | `runs/dolphin_psb_signoff_pass.rst` |
+| Hold at FF, top | >= 0 | +10.8 ps at sign-off | `runs/dolphin_psb_signoff_pass.rst` |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup +36.2 ps, hold +33.3 ps SS, +12.1 ps FF (functional mode); shift mode setup +514.7 ps, hold +12.1 ps FF | `runs/dolphin_psb_signoff_pass.rst` |
 | Sustained throughput, every port and direction | 25.6 GB/s | 25.6 GB/s (`bench_port_gbps`) | bench `test=workload` |
 | Latency, empty queue | at most 12 cycles | 11 cycles | bench `test=latency` |
 | Bench runs | all pass | 12 of 12 | `signoff run ... --only bench` |
 | Bench on synthesized and final netlists (gatesim) | every run passes | 24 of 24 at both levels | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
-| DRC | no class beyond a stock block's | partition passes (47 of 234 windows); top 120 markers of M4.W.3 (548 of 2,736 windows) | `runs/dolphin_psb_signoff_final.rst` |
+| DRC | no class beyond a stock block's | partition passes (47 of 234 windows, and four more draws); top passes (548 of 2,736 windows) | `runs/psb_port_tracker_grid.rst`, `runs/dolphin_psb_signoff_pass.rst` |
 | Power at the workload | -- | 45.4 mW a partition, 430.6 mW in all | `runs/dolphin_psb_signoff_final.rst` |
 | Mutants, all modules / control | 85% / 70% | 93% / 95% at both levels (28 of 30, 19 of 20) | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
 | Coverage, lines / branches | 90% / 90% | top 99.6% / 99.4%, partition 99.4% / 99.3% | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
 | Partition utilization | 52% | 50.8% placed, 54.5% routed | `scripts/check_floorplan.tcl`, `scripts/targets.tcl` |
 | Top channels | at most 10 um | at most 8.16 um | `scripts/targets.tcl` |
-| SLVT share | at most 32% of cells | 0.5% partition, 4.5% top (final netlists) | `scripts/targets.tcl` |
+| SLVT share | at most 32% of cells | 0.5% partition, 3.7% top (final netlists) | `scripts/targets.tcl` |
 | Layers | partition to M6, top to M7, M8/M9 power | as set in the flow | `scripts/check_floorplan.tcl` |
 | Cells, partition | 25,000 planned, 50,000 limit | 24,584 synthesized, 36,234 routed | synthesis, `scripts/targets.tcl` |
 | Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 99,740 routed (about 31,700 hold buffers) | synthesis, `runs/dolphin_psb_route.rst` |
 | Placed cells, whole block | about 218,000 | 220,094 synthesized over both levels (`all_levels_cells`); 389,604 placed with the clock trees, repeaters, hold buffers and taps | `runs/dolphin_psb_signoff_final.rst`, `scripts/targets.tcl` |
 | SRAMs | 80 | 80 (10 a partition) | `scripts/targets.tcl` |
-| Static IR drop, partition | 0.5% at workload power | 0.26% VDD, 0.20% VSS | `runs/psb_port_signoff_pass.rst` |
-| Static IR drop, top | 1.9% at workload power | 1.50% VDD, 1.51% VSS, fed at the bumps | `runs/dolphin_psb_signoff_final.rst` |
+| Static IR drop, partition | 0.5% at workload power | 0.39% VDD, 0.37% VSS | `runs/psb_port_tracker_grid.rst` |
+| Static IR drop, top | 1.9% at workload power | 1.50% VDD, 1.51% VSS, fed at the bumps | `runs/dolphin_psb_signoff_pass.rst` |
 | Scan shift through every chain | all chains flush | 8 of 8 partition, 72 of 72 top | `scripts/scan_flush.py` |
 | Control outputs known after reset (four states) | none unknown | 14 of 14 partition, 38 of 38 top | `scripts/reset_bench.py` |
 
