@@ -9,6 +9,15 @@ this file. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off; it is written by ``signoff run ... --record`` and compared by the
 sign-off's ``record`` check.
 
+Pictures: ``psb_port_final.png`` and ``dolphin_psb_final.png`` show the
+routed layouts that the last whole sign-off of each level read (partition in
+``psb_port_tracker_grid.rst``, top in ``dolphin_psb_signoff_pass.rst``). They
+are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
+(top) as
+``build/LEVEL/reports/final.png`` by ``make route-LEVEL``, then cut down with
+``convert -resize 500x -colors 128`` (ImageMagick); supply nets are not drawn.
+``*_place.png`` and ``dolphin_psb_route.png`` are from earlier layouts.
+
 psb_port
 --------
 

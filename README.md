@@ -10,7 +10,7 @@ the same line. Each port is one hardened partition, `psb_port`, placed eight
 times; the top level, `dolphin_psb`, holds the crossbar, the allocator, the
 register ring master, the reset synchronizers and test access.
 
-<img src="runs/dolphin_psb_route.png" width="150" alt="routed top level: eight partitions in two columns beside the crossbar spine">
+<img src="runs/dolphin_psb_final.png" width="150" alt="routed top level: eight partitions in two columns beside the crossbar spine">
 
 The routed top level (`make route-dolphin_psb`): partitions in two columns of
 four, the right column mirrored, the crossbar stages and allocator in the
