@@ -15,7 +15,8 @@ routed layouts that the last whole sign-off of each level read (partition in
 are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
 (top) as
 ``build/LEVEL/reports/final.png`` by ``make route-LEVEL``, then cut down with
-``convert -resize 500x -colors 128`` (ImageMagick); supply nets are not drawn.
+``convert -resize 500x -colors 128`` (ImageMagick). Supply nets are not drawn, nor, in the partition's, signal
+nets.
 ``*_place.png`` and ``dolphin_psb_route.png`` are from earlier layouts.
 
 psb_port

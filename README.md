@@ -16,15 +16,14 @@ The routed top level (`make route-dolphin_psb`): partitions in two columns of
 four, the right column mirrored, the crossbar stages and allocator in the
 spine.
 
-**Status: both levels say SIGNOFF PASS.** Both levels are routed at full size
-from the scripts in this repository, with GDS, from the frozen RTL. The
-partition's whole sign-off (`runs/psb_port_tracker_grid.rst`) and the top's
-(`runs/dolphin_psb_signoff_pass.rst`) passed on the same layouts, after the
-partition's tracker SRAM straps were narrowed to clear the M4.W.3 markers of
-the earlier top run (`runs/dolphin_psb_signoff_final.rst`). Open: `make
-signoff` has been run on a clean checkout only up to GDS (`make
-signoff-build`, same flow figures); its two sign-off runs and own checks were
-not run end to end there.
+**Status: both levels say SIGNOFF PASS, from a clean checkout.** `make
+signoff` on a fresh clone with an empty build folder rebuilt both levels from
+the frozen RTL to GDS, ran the sign-off command on each (SIGNOFF PASS, 27
+checks at the partition and 29 at the top) and the own checks at both levels,
+all passing, in 186 minutes (`runs/make_signoff_clean.rst`). Its layouts are
+byte for byte those of the recorded whole sign-offs
+(`runs/psb_port_tracker_grid.rst`, `runs/dolphin_psb_signoff_pass.rst`).
+Nothing is pending in `signoff/pending`.
 
 ## Targets and results
 
@@ -49,7 +48,7 @@ not run end to end there.
 | Layers | partition to M6, top to M7, M8/M9 power | as set in the flow | `scripts/check_floorplan.tcl` |
 | Cells, partition | 25,000 planned, 50,000 limit | 24,584 synthesized, 36,234 routed | synthesis, `scripts/targets.tcl` |
 | Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 99,740 routed (about 31,700 hold buffers) | synthesis, `runs/dolphin_psb_route.rst` |
-| Placed cells, whole block | about 218,000 | 220,094 synthesized over both levels (`all_levels_cells`); 389,604 placed with the clock trees, repeaters, hold buffers and taps | `runs/dolphin_psb_signoff_final.rst`, `scripts/targets.tcl` |
+| Placed cells, whole block | about 218,000 | 220,094 synthesized over both levels (`all_levels_cells`); 385,485 placed with the clock trees, repeaters, hold buffers and taps | `runs/dolphin_psb_signoff_final.rst`, `runs/make_signoff_clean.rst` |
 | SRAMs | 80 | 80 (10 a partition) | `scripts/targets.tcl` |
 | Static IR drop, partition | 0.5% at workload power | 0.39% VDD, 0.37% VSS | `runs/psb_port_tracker_grid.rst` |
 | Static IR drop, top | 1.9% at workload power | 1.50% VDD, 1.51% VSS, fed at the bumps | `runs/dolphin_psb_signoff_pass.rst` |
