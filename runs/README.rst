@@ -36,6 +36,7 @@ whole sign-off              sign-off        +88.3     0       +11.6   0         
 grid without corridor       sign-off        +105.0    0       +10.8   0         0      --        ``psb_port_ir_drop.rst``
 whole sign-off, PASS        sign-off        +105.0    0       +10.8   0         0      5,579     ``psb_port_signoff_pass.rst``
 tracker grid 0.12 straps    sign-off        +98.5     0       +10.7   0         0      5,579     ``psb_port_tracker_grid.rst``
+make signoff, clean clone   sign-off        +98.5     0       +10.7   0         0      5,579     ``make_signoff_clean.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb
@@ -52,4 +53,5 @@ flat with all copies        flat timing     +95.9     0       +8.0    --        
 flat on final netlist       flat timing     +67.3     0       +12.1   --        --     --        ``dolphin_psb_flat_timing.rst``
 whole sign-off, frozen RTL  sign-off        +66.8     0       +12.1   0         120    11,690    ``dolphin_psb_signoff_final.rst``
 partition straps 0.12 um    sign-off        +26.3     0       +10.8   0         0      10,947    ``dolphin_psb_signoff_pass.rst``
+make signoff, clean clone   sign-off        +26.3     0       +10.8   0         0      10,947    ``make_signoff_clean.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
