@@ -39,14 +39,17 @@ Nothing is pending in `signoff/pending`.
 | Bench runs | all pass | 12 of 12 | `signoff run ... --only bench` |
 | Bench on synthesized and final netlists (gatesim) | every run passes | 24 of 24 at both levels | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
 | DRC | no class beyond a stock block's | partition passes (47 of 234 windows, and four more draws); top passes (548 of 2,736 windows) | `runs/psb_port_tracker_grid.rst`, `runs/dolphin_psb_signoff_pass.rst` |
-| Power at the workload | -- | 45.4 mW a partition, 430.6 mW in all | `runs/dolphin_psb_signoff_final.rst` |
+| Power at the workload | -- | 45.35 mW a partition, 427.27 mW in all | `runs/make_signoff_clean.rst` |
 | Mutants, all modules / control | 85% / 70% | 93% / 95% at both levels (28 of 30, 19 of 20) | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
 | Coverage, lines / branches | 90% / 90% | top 99.6% / 99.4%, partition 99.4% / 99.3% | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
 | Partition utilization | 52% | 50.8% placed, 54.5% routed | `scripts/check_floorplan.tcl`, `scripts/targets.tcl` |
 | Top channels | at most 10 um | at most 8.16 um | `scripts/targets.tcl` |
 | SLVT share | at most 32% of cells | 0.5% partition, 3.7% top (final netlists) | `scripts/targets.tcl` |
+| Clock skew and insertion, partition | no limit set | clk: skew 95.8 ps SS, 59.4 ps FF; insertion 273.2 to 369.0 ps SS. ring_clk: skew 19.5 ps SS, 11.9 ps FF | `runs/make_signoff_clean.rst` (`scripts/targets.tcl`) |
+| Clock skew and insertion, top (flat, through the partitions) | no limit set | clk: skew 171.9 ps SS, 105.5 ps FF; insertion 634.5 to 806.4 ps SS. ring_clk: skew 112.9 ps SS, 72.5 ps FF | `runs/make_signoff_clean.rst` (`scripts/targets.tcl`) |
+| Clock-tree slew at every tree pin | limited only where the SDC sets `set_max_transition -clock_path`; it sets none | worst 52.7 ps SS, 40.3 ps FF (partition, 9,150 pins); 52.7 ps SS, 41.9 ps FF (top, 80,918 pins); nothing judged | `runs/make_signoff_clean.rst` (`scripts/targets.tcl`) |
 | Layers | partition to M6, top to M7, M8/M9 power | as set in the flow | `scripts/check_floorplan.tcl` |
-| Cells, partition | 25,000 planned, 50,000 limit | 24,584 synthesized, 36,234 routed | synthesis, `scripts/targets.tcl` |
+| Cells, partition | 25,000 planned, 50,000 limit | 24,584 synthesized, 36,229 routed | synthesis, `runs/make_signoff_clean.rst` |
 | Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 99,740 routed (about 31,700 hold buffers) | synthesis, `runs/dolphin_psb_route.rst` |
 | Placed cells, whole block | about 218,000 | 220,094 synthesized over both levels (`all_levels_cells`); 385,485 placed with the clock trees, repeaters, hold buffers and taps | `runs/dolphin_psb_signoff_final.rst`, `runs/make_signoff_clean.rst` |
 | SRAMs | 80 | 80 (10 a partition) | `scripts/targets.tcl` |
