@@ -84,3 +84,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_port_gbps"
 min = 25.6
+
+# Outline at the frozen RTL: two columns of four partitions, channels of at most 10 um, the spine
+[[goal]]
+figure = "die_area_um2"
+max = 271000

@@ -39,3 +39,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the frozen RTL: 52% utilization, 1.4 to 1 or the SRAM column's height
+[[goal]]
+figure = "die_area_um2"
+max = 22300
