@@ -8,6 +8,10 @@ include tools/checks.mk
 -include model/model.mk
 include ci.mk
 include signoff.mk
+-include tools/ir.mk
+-include tools/mbist.mk
+-include tools/handoff.mk
+-include tools/cells.mk
 
 .PHONY: synth-psb_port floorplan-psb_port place-psb_port ci-flow equiv-psb_port \
 	check-floorplan-psb_port early-psb_port early-dolphin_psb early-dolphin_psb-placed sim model

@@ -1,71 +1,322 @@
 Integration notes
 =================
 
-These notes are for the team that places ``dolphin_psb`` in the switch. The
-ports and registers are in ``interface.rst``; the floorplan, clocking and
-budgets are in ``spec.rst``.
+``dolphin_psb`` is a hard block of 354.726 x 756.270 um for the switch's
+floorplan. It holds eight copies of the partition ``psb_port`` (124.362 x
+179.010 um) in two columns of four, the right column mirrored, with the
+crossbar, the egress allocator, the ring master, the reset synchronizers and
+test access in a 90 um spine between them. Signals route up to M7, and M8 and
+M9 carry power alone. The ports and registers are described in "Dolphin-PSB
+interface", and the floorplan, clocking and budgets in "Dolphin-PSB design
+specification".
 
-Clocks and resets
------------------
+Every measured figure below names the run record in ``runs/`` that made it.
+The figures that follow the top's layout (clock insertion and skew, the places
+of the scan ports and the cell counts) stand only in the tables headed
+"layout figures". The top's clock tree and scan port placement are being
+reworked, so those tables will be replaced from the next signed-off layout.
 
-``clk`` (800 MHz) enters at the south edge of the spine and ``ring_clk``
-(100 MHz) at the south edge too; the two are asynchronous and every path
-between them inside the block is synchronized. Both clocks must run while
-either reset is asserted. ``rst_n`` and ``ring_rst_n`` may be driven by any
-source, asynchronously; the block synchronizes them. Hold ``rst_n`` low for at
-least 16 ``clk`` cycles and 4 ``ring_clk`` cycles, and ``ring_rst_n`` for at
-least 4 ``ring_clk`` cycles. In ``test_mode`` the synchronizers are bypassed
-and the tester drives the resets directly.
+Supply and bumps
+----------------
 
-Bring-up sequence
------------------
+Supply enters from VDD and VSS bumps that alternate on a 50 um grid centred
+on the die. Each bump's 16 um pad lands on the M9 mesh of its own net (1.5 um
+straps every 5 um on M9 and M8), which feeds M7 straps down to the
+partitions' M6 supply pins and to the spine.
 
-1. Release ``ring_rst_n`` and ``rst_n``.
-2. Program each port's configuration over the ring (pools, tracker
-   reservations, host map) while the port is disabled. The reset values give
-   every class 16 reserved lines, 192 shared lines, 8 reserved tracker entries
-   for each request class and the host map host ``k`` to port ``k mod 8``.
+=========================  ======================================================
+Item                       Value
+=========================  ======================================================
+Grid                       7 columns by 15 rows, 50 um pitch
+First bump centre          (27.363, 28.135) um from the die's lower left corner
+Pattern                    VDD at the first bump; VDD where column + row is even
+Count                      105: 53 VDD, 52 VSS
+Same-net spacing           71 um on the diagonal, 100 um along a row or column
+Landing layer              M9
+=========================  ======================================================
+
+The sign-off's static drop feeds each bump at three points on each M9 strap
+under its pad (``flow/dolphin_psb/bumps.toml``, made by ``make
+bumps-dolphin_psb``).
+
+Pins
+----
+
+Every signal port sits on the die edge. Link ports face their partition's own
+link pins on the same layer, so each crosses the 8 um edge channel straight.
+
+=====  =====  =====  ================================================================
+Edge   Layer  Pins   Ports
+=====  =====  =====  ================================================================
+west   M4     2,612  ``link0`` to ``link3``, 653 each, level with their partitions
+east   M4     2,612  ``link4`` to ``link7``, 653 each, level with their partitions
+north  M5     514    ``iopass_l_in`` (x = 13.1 to 37.7 um), ``iopass_r_in``
+                     (x = 317.1 to 341.6 um), 257 each
+south  M5     514    ``iopass_l_out``, ``iopass_r_out``, below the same columns
+south  M3     89     ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, the ``ring_req``
+                     and ``ring_rsp`` ports (80), ``mbist_start``, ``mbist_done``,
+                     ``mbist_fail``, ``test_mode``, ``scan_en``, within the spine
+                     (x = 134.5 to 220.3 um)
+north  M3     64     scan ports (layout figures below)
+south  M3     80     scan ports (layout figures below)
+=====  =====  =====  ================================================================
+
+Layout figures: scan ports, from the layout of ``make_signoff_clean.rst``.
+
+============================================  =====  ==========================
+Chains                                        Edge   Layer, x range
+============================================  =====  ==========================
+0 to 15, 32 to 47 (partitions 0, 1, 4, 5)     north  M3, x = 134.5 to 220.3 um
+16 to 31, 48 to 63 (partitions 2, 3, 6, 7)    south  M3, x = 134.5 to 220.3 um
+64 to 71 (the top's own)                      south  M3, x = 134.5 to 220.3 um
+============================================  =====  ==========================
+
+Clocks
+------
+
+``clk`` (800 MHz) and ``ring_clk`` (100 MHz) enter at the south edge of the
+spine. They are asynchronous to each other, and every path between them
+inside the block passes a two-flop synchronizer or a handshake held stable
+across it, so the two may come from unrelated sources. Each drives its own
+tree from the pin through the top into every partition. Both clocks must run
+while either reset is asserted.
+
+Layout figures: clock insertion from the pin to the registers, flat through
+the partitions, from the targets check and the sign-off of
+``make_signoff_clean.rst``. The mean arrival is what the port budgets count
+from.
+
+========  ======  ==================  ========  ============
+Clock     Corner  Insertion (ps)      Skew      Mean arrival
+========  ======  ==================  ========  ============
+clk       SS      634.5 to 806.4      171.9 ps  732 ps
+clk       TT      --                  --        550 ps
+clk       FF      386.1 to 491.6      105.5 ps  446 ps
+ring_clk  SS      641.2 to 754.1      112.9 ps  702 ps
+ring_clk  TT      --                  --        534 ps
+ring_clk  FF      393.5 to 466.0      72.5 ps   437 ps
+========  ======  ==================  ========  ============
+
+Resets
+------
+
+``rst_n`` resets the core of every partition and of the top, and
+``ring_rst_n`` the ring master, the ring nodes and the configuration. Both are
+active low and may be driven asynchronously. Each is synchronized in the top
+by two flops with an asynchronous clear and reaches every unit of its domain
+through a two-flop pipeline, so a domain leaves reset on the fourth edge of its
+clock after the release.
+
+==============  =======================================  =========================
+Reset           Minimum assertion                        Clears
+==============  =======================================  =========================
+``rst_n``       16 ``clk`` cycles and 4 ``ring_clk``     lines, queues, tracker,
+                cycles, whichever is longer (40 ns at    credits, port enables
+                the nominal clocks)
+``ring_rst_n``  4 ``ring_clk`` cycles (40 ns)            configuration, ring
+==============  =======================================  =========================
+
+The two resets may be asserted together or apart, in any order, and need no
+order at release. The 4 ``ring_clk`` cycles of ``rst_n`` let the ring side see
+every core reset, so that no register access into the core is left hanging.
+The pass-through stage has no reset and runs through both. In ``test_mode`` the
+synchronizers are bypassed and the tester drives the resets directly.
+
+Bring-up:
+
+1. Start both clocks, assert both resets for at least their minimum length and
+   release them.
+2. Program each port over the ring while it is disabled: pools, tracker
+   reservations and the host map. The reset values give every class 16
+   reserved lines, 192 shared lines, 8 reserved tracker entries for each
+   request class, and host ``k`` to port ``k mod 8``.
 3. Write CTRL.ENABLE = 1 in each port. ``tx_active`` rises, and the link layer
    must then advertise its receive buffers by returning credits.
-4. After a core reset, STATUS.CORE_RESET_SEEN is set. Clear it, and enable the
-   ports again; the configuration is still there.
+4. After any later core reset STATUS.CORE_RESET_SEEN is set. Clear it and
+   enable the ports again, and the configuration is still there.
 
 To change a port's configuration, disable it, wait for ``tx_active`` to fall,
 write the registers and enable it again.
 
-Memory BIST
------------
-
-Disable the ports and let them drain (LINES reads 0), then pulse
-``mbist_start`` or write CTRL.BIST_START. ``mbist_done`` rises when every port
-has finished or refused; ``mbist_fail`` shows a fault. The test destroys the
-SRAM contents, which is harmless because an empty port holds nothing. Per-port
-results are in the BIST register.
-
-Link layer
-----------
+Link layer and pass-through bus
+-------------------------------
 
 The receive side takes a first beat only in the first cycle of the block's
 two-cycle slot, and the second beat must follow in the next cycle. The
-transmit side is credit based per class, with no ready; the link layer
+transmit side is credit based per class, with no ready. The link layer
 restarts its credit initialization whenever ``tx_active`` rises and may return
 up to 255 credits per class. Completions are routed by the host map, so each
-host number must be mapped to the port behind which that host sits. Tags must
-be unique per host among the host's outstanding requests at one port.
-
-Pass-through bus
-----------------
+host number must map to the port behind which that host sits, and tags must be
+unique per host among that host's outstanding requests at one port.
 
 The CXL.io bus of each column enters at the north edge above its column and
-leaves at the south edge below it, four ``clk`` cycles later. The stage has no
-reset and is not affected by ``rst_n``.
+leaves at the south edge below it four ``clk`` cycles later, with no reset.
 
-Views and layers
-----------------
+Port budgets and views
+----------------------
 
-The block routes signals up to M7 and uses M8 and M9 for power only, with VDD
-and VSS bumps alternating on a 50 um pitch over the die. Hand-off views (GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built by ``make
-views``. Port timing budgets are those of the specification's limits: 450 ps
-on the link interface, 600 ps on the pass-through bus and 5 ns on the ring,
-each counted from the mean clock arrival at the block's registers.
+A budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers in the table above. For example, a link input at SS
+must arrive no later than about 1.2 ns after the ``clk`` edge at the pin (732 ps
+of insertion plus the 450 ps budget). Inputs are timed as driven by a
+``BUFx4_ASAP7_75t_L``, and outputs into 5 fF.
+
+===========================================  ========  ==================================
+Ports                                        Clock     Budget, in and out
+===========================================  ========  ==================================
+``link*``                                    clk       450 ps
+``iopass_*``                                 clk       600 ps
+``ring_req_*``, ``ring_rsp_*``               ring_clk  5 ns
+``scan_in``, ``scan_out`` on clk chains      clk       450 ps
+``scan_in``, ``scan_out`` 8p+7 and 71        ring_clk  5 ns
+``test_mode``, ``scan_en``                   clk       450 ps
+``mbist_done``, ``mbist_fail``               clk       450 ps
+``rst_n``, ``mbist_start``                   --        asynchronous, at most 1.25 ns
+                                                       to the synchronizer, no hold
+``ring_rst_n``                               --        asynchronous, at most 10 ns,
+                                                       no hold
+every port, scan shift                       both      5 ns at 100 MHz
+===========================================  ========  ==================================
+
+The hand-off views are the GDS, LEF, Liberty at three corners, the netlist,
+the SPEF and the SDC of each mode (functional and scan shift), for the block
+and for the partition. ``make views-psb_port`` builds the partition's, and
+``make gds-psb_port gds-dolphin_psb`` the GDS of each level. Setup is signed off at SS and hold at FF, each with 5%
+on-chip variation, and the typical view serves power.
+
+======  ==============  ================================
+Corner  Conditions      Use
+======  ==============  ================================
+SS      0.63 V, 100 C   setup
+TT      0.70 V, 25 C    power and static IR drop
+FF      0.77 V, 0 C     hold
+======  ==============  ================================
+
+Test
+----
+
+Every flop outside the synchronizers is a scan flop, and every clock gate
+takes ``scan_en`` on its test enable. Chains are stitched by location, one
+clock domain each. Because the kit's scan flops have only an inverted output,
+a chain may invert, and the pattern generator must trace each chain's
+polarity. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+==================  ==========  ===========  ==============
+Chains              Clock       Count        Flops a chain
+==================  ==========  ===========  ==============
+8p to 8p+6          clk         7 in each    1,003 or 1,004
+                                partition p
+8p+7                ring_clk    1 in each    162
+                                partition p
+64 to 70            clk         7            902 or 903
+71                  ring_clk    1            99
+==================  ==========  ===========  ==============
+
+The longest chain is 1,004 flops, so a load at the 100 MHz shift clock takes
+10.04 us. In shift, ``test_mode`` and ``scan_en`` are both high, and ``clk``
+and ``ring_clk`` both run at 100 MHz. ``test_mode`` bypasses the reset
+synchronizers, holds ``rx_ready``, ``tx_valid`` and ``tx_active`` low so that
+the link layer sees no transfer, and keeps every port closed. It must stay low
+in functional operation. The scan flush on the final netlists passes 72 of 72
+chains, and flat timing in the shift mode gives setup +514.7 ps and hold
++12.1 ps at FF (``make_signoff_clean.rst``).
+
+Memory BIST
+-----------
+
+Each port runs March C- over its ten SRAMs at once on ``clk``. A test takes a
+little over 2,560 cycles of ``clk`` (3.2 us) and destroys the SRAM contents, which is
+harmless because a port must be empty to start one.
+
+1. Disable every port (CTRL.ENABLE = 0) and wait until its ``tx_active`` has
+   fallen and LINES reads 0.
+2. Raise ``mbist_start``, or write CTRL.BIST_START = 1 in each port. The pin
+   is synchronized and acts on its rising edge, so hold it high and then low
+   for at least two ``clk`` cycles each. A level already high when the core
+   reset ends starts nothing.
+3. Wait for ``mbist_done``. It rises when every port has finished or refused
+   its test. ``mbist_fail`` is high when any port found a faulty SRAM.
+4. Read the BIST register of each port, then enable the ports again.
+
+=================  =========  ==============================================
+Result             Where      Meaning
+=================  =========  ==============================================
+``mbist_done``     top pin    every port shows DONE
+``mbist_fail``     top pin    some port shows FAIL
+BIST.BUSY [0]      0x02       the test runs
+BIST.DONE [1]      0x02       the test has ended or was refused
+BIST.FAIL [2]      0x02       a read did not match
+BIST.REFUSED [3]   0x02       the start came while the port was enabled,
+                              draining or holding lines
+=================  =========  ==============================================
+
+A new start clears DONE, FAIL and REFUSED. While a test runs, ``rx_ready`` and
+``tx_active`` of that port stay low.
+
+Power and IR drop
+-----------------
+
+Power is the sign-off's figure at the typical corner for the testbench's
+sustained workload, all eight ports writing and reading every cycle with the
+crossbar toggling. The static drop is given as a share of the 0.70 V supply.
+The drops of the two levels add, so the specification's 3% at 1.25 times peak
+(2.4% at the workload itself) is shared out as 0.5% to each partition and
+1.9% to the top.
+
+=====================================  ================  ==============================
+Figure                                 Value             Run
+=====================================  ================  ==============================
+power, one partition                   45.35 mW          ``make_signoff_clean.rst``
+of it, the partition's ten SRAMs       35.72 mW          ``make_signoff_clean.rst``
+power, whole block                     427.27 mW         ``make_signoff_clean.rst``
+of it, the top's own cells             64.47 mW          ``make_signoff_clean.rst``
+drop, partition, 1 x                   VDD 0.39%,        ``psb_port_tracker_grid.rst``
+                                       VSS 0.37%
+                                       (limit 0.5%)
+drop, top from the bumps, 1 x          VDD 1.50%,        ``dolphin_psb_signoff_pass.rst``
+                                       VSS 1.51%
+                                       (limit 1.9%)
+drop, both levels added, 1 x           VDD 1.89%,        sum of the two rows above
+                                       VSS 1.88%
+                                       (limit 2.4%)
+drop, both levels, 1.25 x peak         not yet run       --
+                                       (limit 3%)
+=====================================  ================  ==============================
+
+The partition's worst drop is at its tracker SRAM (2.76 mV on VDD).
+
+Estimates
+---------
+
+The kit's SRAMs have only a typical timing view. The constraints give them
+twice the cells' derate (10% early and late), and every path through an SRAM
+at SS and FF is an estimate. The SRAMs have no power views either, so their
+power uses the specification's figures at one access per cycle (1.4 mW per
+256x64, 0.9 mW per 256x34, 0.5 mW per 64x28). They make up most of the
+block's power, and the power and IR figures above rest on them. The workload's
+activity comes from a simulation without cell delays.
+
+Cells
+-----
+
+Layout figures: instances by kind (``make cells``, ``cell_breakdown.rst``).
+
+==================  ==============  ===========  ===========
+Kind                psb_port, each  dolphin_psb  whole block
+==================  ==============  ===========  ===========
+logic               17,234          17,185       155,057
+flops               7,194           6,424        63,976
+clock gates         137             16           1,112
+clock-tree buffers  836             631          7,319
+repeaters           1,905           37,147       52,387
+port buffers        1,988           6,390        22,294
+hold buffers        6,935           27,860       83,340
+taps and endcaps    3,919           21,207       52,559
+decaps and fillers  57,716          308,060      769,788
+SRAMs               10              0            80
+partitions          0               8            8
+total               97,874          424,928      1,207,920
+==================  ==============  ===========  ===========
+
+The specification's figure of about 218,000 cells counts logic, flops and clock
+gates, which come to 220,145 over the whole block.

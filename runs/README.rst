@@ -18,6 +18,8 @@ are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
 ``convert -resize 500x -colors 128`` (ImageMagick). Supply nets are not drawn, nor, in the partition's, signal
 nets.
 ``*_place.png`` and ``dolphin_psb_route.png`` are from earlier layouts.
+``*_ir_peak.png`` are the drop maps of ``ir_peak_1p25.rst``, written by
+``scripts/ir_peak.py`` (``make ir-peak``).
 
 psb_port
 --------

@@ -1,0 +1,54 @@
+Placed cells by kind, both levels
+=================================
+
+``make cells`` on the final databases of the signed-off layouts (the ones that
+``make_signoff_clean.rst`` rebuilt byte for byte). It reads each level's
+``final.odb`` and sorts every instance into exactly one kind by its master and
+by the name that the flow gave it. The whole block is eight partitions plus the
+top. The table is ``block.rst`` as the run wrote it::
+
+    ==================  ====================  =================  ===========
+    Kind                psb_port (each of 8)  dolphin_psb (own)  whole block
+    ==================  ====================  =================  ===========
+    logic                             17,234             17,185      155,057
+    flops                              7,194              6,424       63,976
+    clock gates                          137                 16        1,112
+    clock-tree buffers                   836                631        7,319
+    repeaters                          1,905             37,147       52,387
+    port buffers                       1,988              6,390       22,294
+    hold buffers                       6,935             27,860       83,340
+    taps                                 889              4,745       11,857
+    endcaps                            3,030             16,462       40,702
+    decaps                            36,364            247,343      538,255
+    fillers                           21,352             60,717      231,533
+    SRAMs                                 10                  0           80
+    partitions                             0                  8            8
+    total                             97,874            424,928    1,207,920
+    ==================  ====================  =================  ===========
+
+The specification's "about 218,000 placed cells" is eight partitions of about
+25,000 and a top of about 18,000, which it calls 43,000 cells of unique logic,
+all estimated before layout. It therefore counts what synthesis makes: logic,
+flops and clock gates. Here those come to 220,145 (8 x 24,565 + 23,625),
+against 220,094 synthesized over both levels (``all_levels_cells`` of the
+sign-off). The clock trees, repeaters, port and hold buffers, taps, endcaps,
+fill and decaps come from layout and lie outside that figure. The targets
+check's 385,485 placed cells are every standard cell of the layout without
+taps, endcaps, fill and decaps.
+
+Most of the top's own cells are there for the crossbar's long wires and for
+hold: 37,147 repeaters and 27,860 hold buffers against 23,625 cells of logic,
+flops and gates. In the partition, hold buffers are 6,935 of 36,229 standard
+cells.
+
+The check was seen to fail. A copy of the partition's database with one more
+buffer (``spare0``, a name that the flow never gives) stopped the rule::
+
+    cells psb_port: 1 instances of no kind, among them:
+      spare0 (BUFx2_ASAP7_75t_R)
+
+A buffer named ``clkbuf_9_hold`` stopped it as of two kinds (clock-tree
+buffers, hold buffers). A build folder without a database, and a top whose
+partition table was missing, stopped it as well. The rule reads the databases
+as they stand and builds no layout stage (``make -n cells`` lists only the two
+sessions).
