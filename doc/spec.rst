@@ -347,6 +347,55 @@ The models leave out the store and pools (tracker model), the tracker itself,
 more than one source per destination and the real crossbar latency (message
 model), and a ring reset on its own.
 
+Verification
+------------
+
+The top-level testbench checks every port against the reference model, and
+sign-off grades it with mutants at both levels. Most runs use the stated
+clocks. The ring reset run also places a ring reset in each ring cycle of an
+ENABLE write to an enabled port with ``ring_clk`` at twice the ``clk`` period,
+and checks that the port stays enabled. At 8 to 1 the core takes a request
+within three ``clk`` edges, before the next ring edge, so no ring reset can
+fall between req rising and the core acting on it. At 2 to 1 it can, and the
+access must then take effect as sent or not at all.
+
+The mutants below survive and stay listed as weaknesses of the bench, because
+no test at the ports can tell them from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - SRAM write enable held on during a read (store or tracker SRAM)
+     - The extra write lands at the read address after the read has taken the
+       old word, and that word is never read again before it is rewritten. A
+       line's two beats are written before the line can be granted, and the
+       line is freed when beat 1 is read. A tracker word is written after each
+       admission and read only once, when its request leaves a waiter list.
+       In BIST the data line carries the value of the element's write step
+       during its read step (or the value that the cell holds, in the last
+       read 0 element), so the extra write stores what the next write stores
+       anyway.
+   * - ``alloc_open`` without its reset
+     - It differs only in the first cycle of a core reset, when it keeps the
+       open state for one more edge. Its two readers, the credit return
+       register and the allocator's open flop, enter reset on the same edge,
+       and the reset lasts at least 16 cycles, so they see it low for at
+       least 15 cycles before they leave reset.
+   * - ``ring_out_resp`` cleared instead of held between frames
+     - Every reader of a ring frame, the next node and the ring master,
+       qualifies ``resp`` with ``valid``, and ``ring_rsp`` carries no ``resp``.
+       The interface gives no value for the frame fields while
+       ``ring_out_valid`` is low, so a check at the partition's own port would
+       test the RTL rather than the interface.
+   * - UNMATCHED saturating at 0xFFF7 instead of 0xFFFF
+     - It takes 65,528 unmatched completions at one port. A port receives at
+       most one flit a slot, so the test needs 131,056 ``clk`` cycles
+       (164 us). The bench simulates about 4 to 5 us a second, so this test
+       alone would take 33 to 41 s, against 40 s for all runs together.
+
 Top units
 ---------
 

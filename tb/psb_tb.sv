@@ -2227,6 +2227,32 @@ module psb_tb;
       ring_expect(4, CTRL, 32'h1, 32'h3, $sformatf("first access after a ring reset %0d ring cycles into an access", k));
     end
 
+    // A ring reset in each ring cycle of an ENABLE write to an enabled port, with ring_clk at twice
+    // clk's period. At 8 to 1 the core takes a request before the next ring edge; here it takes it
+    // after, so the reset can land between req rising and the core acting on it.
+    ring_period = 2.0 * clk_period;
+    ring_cycles(4);
+    ring_write(0, CTRL, 32'h1);
+    length = ring_last_length;
+    for (int k = 0; k <= length; k++) begin
+      fork
+        ring_access(1'b1, 0, CTRL, 32'h1, rdata, error, lost);
+        begin
+          wait (ring_state == 2);
+          ring_cycles(k);
+          ring_reset_assert();
+          minimum_reset_wait();
+          ring_reset_release();
+        end
+      join
+      if (!lost && (error || rdata !== 32'h0)) begin
+        fail($sformatf("ENABLE write answered %0d ring cycles into a ring reset with 0x%08h, error %b", k, rdata, error));
+      end
+      ring_expect(0, CTRL, 32'h1, 32'h3, $sformatf("ENABLE after a ring reset %0d ring cycles into an ENABLE write", k));
+    end
+    ring_period = 10.0;
+    ring_cycles(2);
+
     // configuration back at reset values; traffic goes on with the enable-time copies
     for (int i = 0; i < 5; i++) begin
       ring_expect(3, POOL_RSV + i, cfg_reset_value[i], cfg_mask[i], "configuration after a ring reset");
