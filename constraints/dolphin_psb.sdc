@@ -6,6 +6,13 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock transition at every pin of the trees, at every corner (derived in the specification). The
+# layout's stages before the tree have ideal clocks and leave it out, since repair would otherwise
+# buffer the clock nets that the tree builder replaces.
+if {![info exists ::clock_tree_built] || $::clock_tree_built} {
+    set_max_transition 60 -clock_path [all_clocks]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

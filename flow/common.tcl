@@ -10,6 +10,9 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set_thread_count $::env(THREADS)
 
+# Clocks stay ideal until a stage builds or loads the trees
+if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
+
 # Setup at SS (0.63 V, 100 C), hold at FF
 define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
