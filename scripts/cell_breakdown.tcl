@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # Each rule is a kind, a master pattern and an instance name pattern (empty for any name). An
 # instance must match exactly one rule. Buffers and inverters are told apart by the names that the
 # flow gives them: the tree builder's clkbuf_, the clock stage's own SRAM feeds and gate buffers
-# (_clkbuf), the port buffers of placement and of the clock stage, the repair's rebuffer and
+# (_clkbuf), the top's hand-placed trunk, taps, delay chains and pads (clk_, ring_, _icg_root), the port buffers of placement and of the clock stage, the repair's rebuffer and
 # load_slew, and the hold repair's hold. Synthesis names its cells _N_, and the repair's remap
 # keeps their function, so both count as logic, tie cells too.
 set cell {\w*_ASAP7_75t_(L|R|SL)$}
@@ -24,7 +24,7 @@ set rules [list \
     logic $buffer {^(_\d+_|remap\d+)$} \
     flops "^(DFF|SDF|DHL|DLL)$cell" {} \
     "clock gates" "^ICG$cell" {} \
-    "clock-tree buffers" $buffer {^clkbuf_|_clkbuf\d*$} \
+    "clock-tree buffers" $buffer {^clkbuf_|_clkbuf\d*$|^(clk|ring)_|_icg_root$} \
     repeaters $buffer {^(rebuffer|load_slew)\d+$} \
     "port buffers" $buffer {^(input|output)\d+$|^port_buffer_} \
     "hold buffers" $buffer {^hold\d+$|_hold\d*$} \

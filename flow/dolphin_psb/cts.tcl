@@ -1,26 +1,240 @@
-# dolphin_psb clock trees, timing repair after the trees, detailed placement
+# dolphin_psb clock trees, scan order by leaf, timing repair after the trees, detailed placement
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 load_stage 5_place
+
+# Hold repair at the top may use the kit's delay cells. A port into a partition needs about 25 ps
+# more at FF, for the derates on the top's part of the clock path, and one HB cell gives that
+# where buffers took three or four.
+proc free_delay_cells {} { unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}] }
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Tool settings of the top's layout, if the tool set gives any
 if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 
-# Clock wires are estimated on M5, where the trees are routed, not by the platform's mean of layers
+# Clock wires are estimated on M5, where the leaf trees are routed
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] clock.tcl]
 
-# Trees
-# BUFx12 in LVT at every level, as in the partition. The partitions' views carry the latency from
-# their clock pins to their registers (about 270 to 340 ps at SS on clk), and the tree builder
-# counts it, so that the top's own registers meet the partitions' registers, not their pins.
-# The clock nets get no wider spacing: the global router took it off many of them in the spine
-# to make room, and the tree then read up to 110 ps of skew on the global routes.
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+# Hand-placed tree cells
+# The trunk is BUFx16f, which drives its 95 um of wire about 5 ps faster a stage than BUFx12 and
+# has room for the branch points' two wires. Delay chains and pads are BUFx12, like the partition's
+# tree.
+set strong [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_nets {}
+set trunk_cells {}
+proc tree_buffer {name x y input {master ""}} {
+    if {$master eq ""} { set master $::clock_buffer }
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend ::trunk_cells $inst
+    return $net
+}
+
+# Buffers from beside a port to a point, at most about 95 um apart
+proc port_chain {name port x y} {
+    set net [[$::block findBTerm $port] getNet]
+    set box [[$::block findBTerm $port] getBBox]
+    set x0 [$box xMin]
+    set y0 [expr {max([$box yMin], [dbu 1])}]
+    set steps [expr {max(1, int(ceil(double(abs($y - $y0) + abs($x - $x0)) / [dbu 95.0])))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set share [expr {double($step) / $steps}]
+        set net [tree_buffer ${name}_$step [expr {$x0 + $share * ($x - $x0)}] [expr {$y0 + $share * ($y - $y0)}] $net $::strong]
+        lappend ::trunk_nets $net
+    }
+    return $net
+}
+
+# Sinks of a clock port's net, taken off it: partition pins by partition, the rest by row
+proc take_sinks {port} {
+    set net [[$::block findBTerm $port] getNet]
+    set partitions {}
+    set rows {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        $term disconnect
+        if {[[$inst getMaster] getName] eq "psb_port"} {
+            dict set partitions [$inst getName] $term
+        } else {
+            dict lappend rows [row_of [center $inst y]] $term
+        }
+    }
+    return [dict create partitions $partitions rows $rows]
+}
+
+# clk
+# The port feeds a root in the middle of the spine. From there the trunk runs north and south to
+# a branch point between two rows, and on to a tap level with each row, the same length of wire
+# and number of buffers to every tap. Each tap drives a buffer at each of its two partitions' clk
+# pins and a delay chain to the row's own registers, whose length stands in for the partitions'
+# own tree: their registers are clocked that long after their pins.
+set clk_sinks [take_sinks clk]
+set trunk [port_chain clk_feed clk [expr {$spine_x - [dbu 8]}] $root_y]
+set trunk [tree_buffer clk_root $spine_x $root_y $trunk $strong]
+lappend trunk_nets $trunk
+set branch_n [tree_buffer clk_north $spine_x [expr {($root_y + $north_y) / 2}] $trunk $strong]
+lappend trunk_nets $branch_n
+set branch_n [tree_buffer clk_branch_north $spine_x $north_y $branch_n $strong]
+set branch_s [tree_buffer clk_south $spine_x [expr {($root_y + $south_y) / 2}] $trunk $strong]
+lappend trunk_nets $branch_s
+set branch_s [tree_buffer clk_branch_south $spine_x $south_y $branch_s $strong]
+lappend trunk_nets $branch_n $branch_s
+
+set tap_nets {}
+foreach row {0 1 2 3} feed [list $branch_n $branch_n $branch_s $branch_s] \
+        from [list $north_y $north_y $south_y $south_y] {
+    set net [tree_buffer clk_to_tap$row [expr {$spine_x + [dbu 4]}] [expr {($from + [lindex $taps $row]) / 2}] $feed $strong]
+    lappend trunk_nets $net
+    set net [tree_buffer clk_tap$row [expr {$spine_x + [dbu 8]}] [lindex $taps $row] $net $strong]
+    lappend trunk_nets $net
+    lappend tap_nets $net
+}
+
+# Partition pins, each behind a buffer of its own halfway from the tap to the pin
+foreach row {0 1 2 3} {
+    foreach side {west east} {
+        set inst [dict get [lindex $rows $row] $side]
+        set term [dict get $clk_sinks partitions [$inst getName]]
+        lassign [$term getAvgXY] found x y
+        set x [expr {($x + $spine_x + [dbu 8]) / 2}]
+        set y [expr {($y + [lindex $taps $row]) / 2}]
+        set net [tree_buffer clk_[$inst getName] $x $y [lindex $tap_nets $row]]
+        $term connect $net
+    }
+}
+
+
+# Row registers: a delay chain from the tap to the middle of the row's registers, then one
+# buffer in the middle of the row's clock gates and one in the middle of its free registers, each
+# the root of a leaf tree
+set chain_stages 1
+set leaf_nets {}
+foreach row {0 1 2 3} {
+    set gates {}
+    set free {}
+    foreach term [dict get $clk_sinks rows $row] {
+        if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
+            lappend gates $term
+        } else {
+            lappend free $term
+        }
+    }
+    lassign [centre [concat $gates $free]] x y
+    set x0 [expr {$spine_x + [dbu 8]}]
+    set y0 [lindex $taps $row]
+    set net [lindex $tap_nets $row]
+    for {set stage 1} {$stage <= $chain_stages} {incr stage} {
+        set share [expr {double($stage) / $chain_stages}]
+        set net [tree_buffer clk_delay${row}_$stage [expr {$x0 + $share * ($x - $x0)}] \
+            [expr {$y0 + $share * ($y - $y0)}] $net]
+        lappend trunk_nets $net
+    }
+    foreach kind {gates free} {
+        set terms [set $kind]
+        if {![llength $terms]} continue
+        lassign [centre $terms] x y
+        set leaf [tree_buffer clk_${kind}$row $x $y $net]
+        foreach term $terms { $term connect $leaf }
+        lappend leaf_nets $leaf
+    }
+    puts [format "cts: row %d, %d clock gates and %d registers on clk, centre %.1f, %.1f um" \
+        $row [llength $gates] [llength $free] [um $x] [um $y]]
+}
+
+# Gated branches get leaf trees of their own, each behind a BUFx12 beside its gate. The gates are
+# ICGx1, too weak for the wire to a root that the tree builder puts among the registers.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] x y
+    set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]_root
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    $buffer setLocation $x [expr {$y + [dbu 0.27]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach term [$gated getITerms] {
+        if {[$term isOutputSignal]} continue
+        $term disconnect
+        $term connect $net
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    lappend trunk_cells $buffer
+    lappend leaf_nets $net
+}
+
+# ring_clk
+# The same trunk, with less care: the ring's period is eight times the core's. Each tap's net
+# takes both partitions' ring_clk pins and the row's ring registers, and the tree builder
+# balances them with the partitions' latency from their timing views.
+set ring_sinks [take_sinks ring_clk]
+set ring_x [expr {$spine_x - [dbu 16]}]
+set trunk [port_chain ring_feed ring_clk [expr {$ring_x - [dbu 8]}] $root_y]
+set trunk [tree_buffer ring_root $ring_x $root_y $trunk $strong]
+lappend trunk_nets $trunk
+set branch_n [tree_buffer ring_north $ring_x [expr {($root_y + $north_y) / 2}] $trunk $strong]
+lappend trunk_nets $branch_n
+set branch_n [tree_buffer ring_branch_north $ring_x $north_y $branch_n $strong]
+set branch_s [tree_buffer ring_south $ring_x [expr {($root_y + $south_y) / 2}] $trunk $strong]
+lappend trunk_nets $branch_s
+set branch_s [tree_buffer ring_branch_south $ring_x $south_y $branch_s $strong]
+lappend trunk_nets $branch_n $branch_s
+foreach row {0 1 2 3} feed [list $branch_n $branch_n $branch_s $branch_s] \
+        from [list $north_y $north_y $south_y $south_y] {
+    set net [tree_buffer ring_to_tap$row [expr {$ring_x - [dbu 4]}] [expr {($from + [lindex $taps $row]) / 2}] $feed $strong]
+    lappend trunk_nets $net
+    set net [tree_buffer ring_tap$row $ring_x [lindex $taps $row] $net $strong]
+    foreach side {west east} {
+        [dict get $ring_sinks partitions [[dict get [lindex $rows $row] $side] getName]] connect $net
+    }
+    if {[dict exists $ring_sinks rows $row]} {
+        foreach term [dict get $ring_sinks rows $row] { $term connect $net }
+    }
+    lappend leaf_nets $net
+}
+
+# Trunk wires on M6 and M7 at twice the width and spacing
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers M6-M7 [$net getName]
+}
+global_connect
+detailed_placement
+# Leaf trees
+# BUFx12 in LVT, as in the partition, at most 70 um apart, with the same slew aim
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] \
+    -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_buffer BUFx12_ASAP7_75t_L -max_slew 40 -max_skew 25 -distance_between_buffers 70 \
     -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay chains
+# Each row's registers are brought level with the partitions' registers: the partition pin's
+# arrival plus the partition's own register latency. The leaf trees differ in depth, so each
+# clock gate's branch and the free registers' branch first get buffers in front until they meet
+# the row's latest branch. Then the row's delay chain is lengthened to the partitions, or, where
+# the row's registers come later, the partitions' pin buffers wait for them.
+balance_clocks cts {} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach inst $trunk_cells { set_dont_touch [$inst getName] }
+foreach net $trunk_nets { set_dont_touch [$net getName] }
 
 # Short clocks
 # A clock gate with few registers may be left driving them straight; each gets one buffer, so
@@ -42,13 +256,16 @@ foreach inst [$block getInsts] {
     incr count
 }
 puts "cts: $count clock gates given a buffer"
+
+# Scan chains by leaf
+restitch_chains
 detailed_placement
 
 # Port buffers
 # Timing-driven placement may take out the buffer that buffer_ports put on a port, which leaves
 # the port on logic or on a partition pin. Such a port gets a new buffer, kept from later repairs
 # by dont_touch.
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
 set count 0
 foreach port [$block getBTerms] {
     if {[$port getSigType] ne "SIGNAL" || [$port getName] in {clk ring_clk}} continue
@@ -96,6 +313,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 50
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+free_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 # Setup is repaired in the functional mode, hold with scan_en free for the shift paths
 set ::env(SIGNOFF_MODE) func
 
+# Hold repair at the top may use the kit's delay cells. A port into a partition needs about 25 ps
+# more at FF, for the derates on the top's part of the clock path, and one HB cell gives that
+# where buffers took three or four.
+proc free_delay_cells {} { unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}] }
+
 # Top signals on M2 to M7; M8 and M9 carry power alone
 set top_signal_layers M2-M7
 set top_clock_layers M4-M7
@@ -30,6 +35,17 @@ switch $::env(STEP) {
         file delete $congestion
         global_route -congestion_report_file $congestion
 
+        # The clock trees on the global routes: each row's branches and the rows against the
+        # partitions are balanced again, as after the tree
+        source [file join [file dirname [info script]] clock.tcl]
+        estimate_parasitics -global_routing
+        balance_clocks grt {global_route -start_incremental} {
+            global_connect
+            detailed_placement
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+        }
+
         # Repair on the global routes, then route what the repair changed. The new routes of the
         # crossbar differ from those that the first repair saw, so a second round follows.
         foreach round {1 2} {
@@ -45,6 +61,7 @@ switch $::env(STEP) {
         unset_case_analysis [get_ports scan_en]
         estimate_parasitics -global_routing
         global_route -start_incremental
+        free_delay_cells
         repair_timing -hold -hold_margin 10
         detailed_placement
         global_route -end_incremental
@@ -77,9 +94,14 @@ switch $::env(STEP) {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $build/8_route.spef
         read_spef $build/8_route.spef
-        unset_case_analysis [get_ports scan_en]
         global_route -start_incremental
         repair_design
+
+        # Setup on extracted wires in the functional mode: the ports into the partitions lose
+        # about 35 ps from the global routes, as their clock paths are derated over the whole tree
+        repair_timing -setup -setup_margin 15
+        unset_case_analysis [get_ports scan_en]
+        free_delay_cells
         repair_timing -hold -hold_margin 10
 
         # Hold in the scan shift mode too, where rst_n, ring_rst_n and mbist_start are clocked
@@ -89,6 +111,7 @@ switch $::env(STEP) {
         unset_path_exceptions -hold -from [get_ports ring_rst_n]
         read_sdc $root/constraints/$::env(DESIGN)_shift.sdc
         set_propagated_clock [all_clocks]
+        free_delay_cells
         repair_timing -hold -hold_margin 10
 
         # The repair leaves the input of mbist_start's synchronizer at about +1 ps, under its
