@@ -116,6 +116,9 @@ $(PORT)/final.odb: $(PORT)/sig/finish
 		|| { tail -20 $(PORT)/logs/9_finish.log; exit 1; }
 	@head -5 $(PORT)/reports/final.txt
 
+$(PORT)/reports/final.txt: $(PORT)/final.odb
+	@test -s $@
+
 $(PORT)/final.def: $(PORT)/final.odb
 	@test -s $@
 

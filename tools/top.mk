@@ -25,8 +25,9 @@ TOP_PLACE := flow/common.tcl flow/dolphin_psb/place.tcl flow/dolphin_psb/views.t
 	$(TOP_VIEWS)
 TOP_BACK := flow/common.tcl flow/dolphin_psb/views.tcl flow/dolphin_psb/report.tcl \
 	flow/psb_port/report.tcl constraints/dolphin_psb.sdc tools/top_hook.tcl $(TOP_VIEWS)
-TOP_CTS := $(TOP_BACK) flow/dolphin_psb/cts.tcl
-TOP_ROUTE := $(TOP_BACK) flow/dolphin_psb/route.tcl
+TOP_CLOCK := flow/dolphin_psb/clock.tcl flow/dolphin_psb/scan.tcl flow/psb_port/scan.tcl $(PORT)/reports/final.txt
+TOP_CTS := $(TOP_BACK) $(TOP_CLOCK) flow/dolphin_psb/cts.tcl
+TOP_ROUTE := $(TOP_BACK) $(TOP_CLOCK) flow/dolphin_psb/route.tcl
 TOP_FINISH := $(TOP_BACK) flow/dolphin_psb/finish.tcl
 
 $(eval $(call signature,$(TOP)/sig/synth,$(RTL) constraints/dolphin_psb.sdc tools/synth.tcl))
