@@ -184,18 +184,35 @@ set ring_x [expr {$spine_x - [dbu 16]}]
 set trunk [port_chain ring_feed ring_clk [expr {$ring_x - [dbu 8]}] $root_y]
 set trunk [tree_buffer ring_root $ring_x $root_y $trunk $strong]
 lappend trunk_nets $trunk
-set branch_n [tree_buffer ring_north $ring_x [expr {($root_y + $north_y) / 2}] $trunk $strong]
-lappend trunk_nets $branch_n
-set branch_n [tree_buffer ring_branch_north $ring_x $north_y $branch_n $strong]
-set branch_s [tree_buffer ring_south $ring_x [expr {($root_y + $south_y) / 2}] $trunk $strong]
-lappend trunk_nets $branch_s
-set branch_s [tree_buffer ring_branch_south $ring_x $south_y $branch_s $strong]
-lappend trunk_nets $branch_n $branch_s
+
+# A BUFx16f every 47 um: at 95 um, as on clk, the ring's branch points read up to 72 ps of slew
+# on the routes, over the limit
+proc ring_run {name x from to input {leaf 0} {to_x ""}} {
+    if {$to_x eq ""} { set to_x $x }
+    set steps [expr {max(1, int(ceil((abs($to - $from) + abs($to_x - $x)) / double([dbu 47]))))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set share [expr {$step / double($steps)}]
+        set input [tree_buffer ${name}_$step [expr {$x + ($to_x - $x) * $share}] \
+            [expr {$from + ($to - $from) * $share}] $input $::strong]
+        if {!$leaf || $step < $steps} { lappend ::trunk_nets $input }
+    }
+    return $input
+}
+set branch_n [ring_run ring_north $ring_x $root_y $north_y $trunk]
+set branch_s [ring_run ring_south $ring_x $root_y $south_y $trunk]
 foreach row {0 1 2 3} feed [list $branch_n $branch_n $branch_s $branch_s] \
         from [list $north_y $north_y $south_y $south_y] {
-    set net [tree_buffer ring_to_tap$row [expr {$ring_x - [dbu 4]}] [expr {($from + [lindex $taps $row]) / 2}] $feed $strong]
-    lappend trunk_nets $net
-    set net [tree_buffer ring_tap$row $ring_x [lindex $taps $row] $net $strong]
+    # The tap stands in the middle of its sinks, so that the leaf tree's root is beside it
+    set terms [lmap side {west east} { dict get $ring_sinks partitions [[dict get [lindex $rows $row] $side] getName] }]
+    set points [lmap term $terms { lrange [$term getAvgXY] 1 2 }]
+    if {[dict exists $ring_sinks rows $row]} {
+        foreach term [dict get $ring_sinks rows $row] {
+            lappend points [list [center [$term getInst] x] [center [$term getInst] y]]
+        }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+    set net [ring_run ring_tap$row $ring_x $from $y $feed 1 $x]
     foreach side {west east} {
         [dict get $ring_sinks partitions [[dict get [lindex $rows $row] $side] getName]] connect $net
     }
@@ -213,11 +230,13 @@ foreach net $trunk_nets {
 }
 global_connect
 detailed_placement
+
 # Leaf trees
-# BUFx12 in LVT, as in the partition, at most 70 um apart, with the same slew aim
+# BUFx12 in LVT, as in the partition, with the same slew aim. At most 50 um apart: at 70 um, as in
+# the partition, the levels above the leaves read up to 70 ps on the routes in the spine.
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets { $net getName }] \
     -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_buffer BUFx12_ASAP7_75t_L -max_slew 40 -max_skew 25 -distance_between_buffers 70 \
+    -sink_clustering_buffer BUFx12_ASAP7_75t_L -max_slew 40 -max_skew 25 -distance_between_buffers 50 \
     -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

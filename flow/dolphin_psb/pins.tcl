@@ -126,7 +126,7 @@ foreach term [$block getBTerms] {
     }
 }
 set_io_pin_constraint -region top:[expr {$spine_x0 + 2}]-[expr {$spine_x1 - 2}] -pin_names $north
-set_io_pin_constraint -region bottom:[expr {$spine_x0 + 2}]-[expr {$spine_x1 - 2}] -pin_names $rest
+set_io_pin_constraint -region bottom:[expr {$spine_x0 + 2}]-[expr {$spine_x1 - 2}] -pin_names [concat $rest $south]
 # The spine's ports on the north and south edges are on M3, since M5 carries the supply straps
 # there. The straps (pairs 0.312 um wide every 5.4 um from x = 0.3 um, as in pdn.tcl) stand on via
 # stacks at every rail, the edge rows' too, whose M3 pads reach the die edge: pins keep 0.15 um
