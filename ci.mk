@@ -9,10 +9,15 @@ CI_CORES := 12
 
 .PHONY: ci ci-function ci-function-psb_port ci-function-dolphin_psb ci-layout ci-floorplan-selftest
 
-ci: ci-function ci-layout
+# The function checks keep 12 cores, one level after the other; the layout part, which mostly runs
+# one or two threads at a time, goes beside them on the rest of the machine
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
 	@echo "ci: all steps passed"
 
-ci-function: ci-function-dolphin_psb ci-function-psb_port
+ci-function:
+	$(MAKE) ci-function-dolphin_psb
+	$(MAKE) ci-function-psb_port
 
 ci-function-dolphin_psb:
 	signoff run signoff/dolphin_psb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/dolphin_psb
