@@ -300,3 +300,52 @@ configuration in the ring domain), so it was reviewed again in the same way.
      - minor
      - None: these are the kit's names.
      - none
+
+Reading of the signed-off layout
+--------------------------------
+
+A reading of the first signed-off layout (constraints, floorplan and clock
+scripts, run records and pictures) found the cases below. None needed an RTL
+change. C rows cover the layout and constraints; the run that covers each is
+the clean-checkout sign-off in ``runs/make_signoff_closure.rst`` unless the
+row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The top's clock was the stock tree at 23 levels. Its skew grew from
+       37 ps as built to 67 ps routed (171.9 ps flat), and the derates acted
+       on two thirds of the period; the top carried 31,700 hold buffers.
+     - major
+     - A trunk from the middle of the spine with a tap level with each row,
+       delay chains for the partitions' own latency, branches balanced after
+       the tree and on the global routes, chains stitched by leaf, delay cells
+       for hold ("Top clock" in the specification).
+     - ``runs/dolphin_psb_clock_tree.rst``
+   * - C-2
+     - ``scan_in[40]`` entered at the north edge 200 um from its partition and
+       was the top's worst setup path (+26.3 ps).
+     - minor
+     - Scan ports at the nearest spine end or channel mouth; the top's chains
+       by half of the spine.
+     - ``runs/dolphin_psb_clock_tree.rst``
+   * - C-3
+     - No constraint limited the clock transition, so the trees' slew (52.7 ps
+       at SS) was judged by nothing.
+     - minor
+     - ``set_max_transition 60 -clock_path`` in both modes at both levels;
+       ``scripts/targets.tcl`` fails on any tree pin over it.
+     - ``runs/make_signoff_closure.rst``
+   * - C-4
+     - The top's rebuilt layout left ports into the partitions with hold
+       delay that setup could not spare.
+     - minor
+     - A setup pass on extracted wires ahead of the routed hold repair.
+     - ``runs/dolphin_psb_clock_tree.rst``

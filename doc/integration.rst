@@ -61,15 +61,24 @@ north  M3     64     scan ports (layout figures below)
 south  M3     80     scan ports (layout figures below)
 =====  =====  =====  ================================================================
 
-Layout figures: scan ports, from the layout of ``make_signoff_clean.rst``.
+Layout figures: scan ports, from the layout of ``make_signoff_closure.rst``.
+A partition's ``clk`` chains leave at the end of the spine or at the mouth of
+the channel next to their pins, whichever is nearer along the wires; its
+``ring_clk`` chain (chain 7 of each partition) sits level with its pins on the
+outer edge.
 
-============================================  =====  ==========================
-Chains                                        Edge   Layer, x range
-============================================  =====  ==========================
-0 to 15, 32 to 47 (partitions 0, 1, 4, 5)     north  M3, x = 134.5 to 220.3 um
-16 to 31, 48 to 63 (partitions 2, 3, 6, 7)    south  M3, x = 134.5 to 220.3 um
-64 to 71 (the top's own)                      south  M3, x = 134.5 to 220.3 um
-============================================  =====  ==========================
+==================================================  ==========  =====  =====================
+Chains                                              Edge        Layer  Place
+==================================================  ==========  =====  =====================
+1 to 6, 33 to 38, and the top's 64 to 67            north       M3     x = 134.5 to 220.3 um
+24 to 29, 56 to 61, and the top's 68 to 70          south       M3     x = 142.0 to 214.5 um
+0, 8 to 14, 16 to 22, 30, and the top's 71          west        M4     channel mouths at
+                                                                       y = 191, 378, 565 um
+32, 40 to 46, 48 to 54, 62                          east        M4     channel mouths at
+                                                                       y = 191, 378, 565 um
+7, 15, 23, 31                                       west        M4     level with the pins
+39, 47, 55, 63                                      east        M4     level with the pins
+==================================================  ==========  =====  =====================
 
 Clocks
 ------
@@ -299,24 +308,25 @@ activity comes from a simulation without cell delays.
 Cells
 -----
 
-Layout figures: instances by kind (``make cells``, ``cell_breakdown.rst``).
+Layout figures: instances by kind (``make cells``, ``cell_breakdown.rst``),
+from the layout of ``make_signoff_closure.rst``.
 
 ==================  ==============  ===========  ===========
 Kind                psb_port, each  dolphin_psb  whole block
 ==================  ==============  ===========  ===========
-logic               17,234          17,185       155,057
+logic               17,234          17,213       155,085
 flops               7,194           6,424        63,976
 clock gates         137             16           1,112
-clock-tree buffers  836             631          7,319
-repeaters           1,905           37,147       52,387
-port buffers        1,988           6,390        22,294
-hold buffers        6,935           27,860       83,340
+clock-tree buffers  836             739          7,427
+repeaters           1,905           37,590       52,830
+port buffers        1,988           6,417        22,321
+hold buffers        6,935           13,866       69,346
 taps and endcaps    3,919           21,207       52,559
-decaps and fillers  57,716          308,060      769,788
+decaps and fillers  57,709          310,043      771,715
 SRAMs               10              0            80
 partitions          0               8            8
-total               97,874          424,928      1,207,920
+total               97,867          413,523      1,196,459
 ==================  ==============  ===========  ===========
 
 The specification's figure of about 218,000 cells counts logic, flops and clock
-gates, which come to 220,145 over the whole block.
+gates, which come to 220,173 over the whole block.

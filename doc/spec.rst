@@ -458,7 +458,9 @@ Every flop outside the synchronizers is a scan flop. Chains are stitched by
 location after the first placement, one clock domain each, at most about
 1,000 flops. Each partition has seven chains on ``clk`` and one on
 ``ring_clk``; the top has seven more on ``clk`` and one on ``ring_clk``, 72 in
-all. Chains may invert, because ASAP7's scan flops have only QN.
+all. The top's chains are stitched again by leaf of the clock tree (see "Top
+clock"); its south-half chains hold about 1,050 flops each. Chains may invert,
+because ASAP7's scan flops have only QN.
 
 Clock gates use the ASAP7 integrated clock gate (``ICGx*``) behind the
 ``psb_clock_gate`` wrapper, with ``scan_en`` on the test enable.
@@ -529,18 +531,21 @@ Top floorplan
 -------------
 
 The top is sized from the partition outline, which the partition's own flow
-sets from its synthesis (126 x 178 um in the plan, 131.0 x 182.8 um as first
-placed). The floorplan script reads the size from the partition abstract, so
-the figures below follow it.
+sets from its synthesis (126 x 178 um in the plan, 124.4 x 179.0 um as
+built). The floorplan script reads the size from the partition abstract, so
+the figures below follow it. The built figures are those of the signed-off
+layout (``runs/dolphin_psb_clock_tree.rst``).
 
 ===========  ==============  ==============  ======================================
-Item         Plan (um)       First (um)      Derivation
+Item         Plan (um)       Built (um)      Derivation
 ===========  ==============  ==============  ======================================
 Channel      8               8.0 to 8.2      the specification allows 10
 Spine        90              90.0            2,560 crossbar wires across its middle
-Die width    358             368.0           2 x 8 + 2 x partition width + 90
-Die height   752             771.4           5 x 8 + 4 x partition height
+Die width    358             354.7           2 x 8 + 2 x partition width + 90
+Die height   752             756.3           5 x 8 + 4 x partition height
 ===========  ==============  ==============  ======================================
+
+The die is 268,269 um2, under the outline goal of 271,000 um2.
 
 The channels hold the port buffers and the ring and pass-through hops from
 partition to partition. The die is rounded up to whole sites (0.054 um) and
@@ -579,15 +584,113 @@ the same layer, so it crosses the edge channel straight. The pass-through bus
 enters each column at the north edge above its first partition's input pins
 and leaves at the south edge below its last partition's output pins. The
 clocks, resets, ring, memory BIST and test ports sit on the south edge of the
-spine, with the scan ports of the southern partitions' chains and the top's
-own; the scan ports of the chains of P0, P1, P4 and P5 sit on the north edge,
-which saves them 700 um of spine.
+spine.
+
+Scan ports go where their chains are. A partition's seven ``clk`` chains have
+their pins on its spine edge, and M7, the only free layer above a partition,
+runs north and south, so no wire can cross a partition to the outer die edge
+straight. Each port therefore goes to whichever is nearer along the wires: the
+end of the spine (north or south), or the mouth of the channel between two
+partitions on the outer die edge, reached along that channel. A pin near the
+middle of a partition's height is 140 to 220 um from a channel mouth and 200 to
+370 um from an end of the spine, so the middle rows' ports sit at the mouths.
+The ``ring_clk`` chain's pins face the outer edge, and its ports sit level
+with them. The top's own ``clk`` chains 64 to 67 serve the north half of the
+spine and 68 to 70 the south half, each with both ends at its end of the
+spine; chain 71 on ``ring_clk`` sits in the middle of the spine, and its ports
+at the west mouth of the middle channel. On the built die this puts 32 scan
+ports at the north end of the spine, 30 at the south end, and 9 to 16 at each
+of the six channel mouths.
+
+Top clock
+~~~~~~~~~
+
+The partitions' own tree clocks their registers 308 to 333 ps (SS) after
+their ``clk`` pins, so the top's own registers must be clocked that much after
+the partitions' pins. The stock tree builder did this with 23 levels of one
+tree and drifted apart on the real routes (67 ps of register skew routed,
+171.9 ps flat through the partitions, 31,700 hold buffers). The top's tree is
+now built from the floorplan by ``flow/dolphin_psb/cts.tcl``, which finds its
+sinks by query:
+
+- The ``clk`` port on the south edge feeds a root in the middle of the spine
+  through BUFx16f every 95 um. From the root a trunk runs north and south to a
+  branch point between two rows of partitions, and on to a tap level with each
+  row, with the same wire length and number of buffers to every tap. The trunk
+  nets are routed on M6 and M7 under a rule of twice the width and spacing.
+- Each tap drives one buffer for each of its two partitions' ``clk`` pins, and
+  a delay chain to the middle of its row's own registers. There one buffer
+  feeds the row's four crossbar clock gates and one the free registers (the
+  allocator in the two middle rows). The tree builder grows a leaf tree under
+  each of these and under a BUFx12 beside each clock gate (the gates are
+  ICGx1, too weak to drive a wire to the middle of their registers).
+- The branches are balanced after the tree and again on the global routes.
+  Each clock gate's branch and the free branch get BUFx12 stages in front
+  until they meet the latest branch of the row; then each row's delay chain
+  is lengthened, or given back stages, until its registers meet the
+  partitions' registers (pin arrival plus the partition's own latency), and
+  where a row's registers come later the partition pins' buffers wait for
+  them. The mean of SS and FF sets the number of stages.
+- ``ring_clk`` has the same trunk, with less care and a buffer every 47 um.
+  Each row's tap stands in the middle of its sinks, both partitions'
+  ``ring_clk`` pins and the row's ring registers, and the tree builder grows
+  and balances the tree below it with the partitions' latency from their
+  views.
+- The leaf trees are BUFx12 at most 50 um apart, with a slew aim of 40 ps at
+  the registers.
+
+The top's scan chains split at the root (north and south halves) and are
+stitched again once the tree stands, leaf by leaf, so that a shift path joins
+two leaves only where a chain steps from one leaf's flops to the next. Hold
+repair at the top may use the kit's delay cells (HB1xp67 to HB4xp67). Most of
+the remaining hold buffers sit on the ports into the partitions: their input
+delay is counted from a top register's clock, and the derates act on the
+whole of both clock paths (about 880 and 500 ps at SS), which asks for about
+25 ps of delay on every such port at FF.
+
+Every pin of both levels' trees, registers' clock pins included, is held to a
+clock transition of 60 ps at every corner (``set_max_transition -clock_path``
+in both modes). Sign-off judges 60 ps at the register clock pins at TT; the
+constraints apply the same figure to the buffers, gates and partition pins of
+the trees and to SS, where the trees are slowest (partition 52.2 ps, top
+51.3 ps in the flow's own timer, ``runs/dolphin_psb_clock_tree.rst``), and
+``scripts/targets.tcl`` fails ``make signoff`` on any pin over it at any
+corner and mode.
+
+Placed cells
+~~~~~~~~~~~~
+
+The specification's figure of about 218,000 placed cells is eight partitions
+of about 25,000 and a top of about 18,000, estimated before layout, so it
+counts what synthesis makes: logic, flops and clock gates. The layout adds the
+clock trees, repeaters, port and hold buffers, taps and endcaps, and fill. The
+table is ``make cells`` on the signed-off layouts
+(``runs/cell_breakdown.rst``).
+
+==================  ==============  ===========  ===========
+Kind                psb_port, each  dolphin_psb  whole block
+==================  ==============  ===========  ===========
+logic               17,234          17,213       155,085
+flops               7,194           6,424        63,976
+clock gates         137             16           1,112
+clock-tree buffers  836             739          7,427
+repeaters           1,905           37,590       52,830
+port buffers        1,988           6,417        22,321
+hold buffers        6,935           13,866       69,346
+taps and endcaps    3,919           21,207       52,559
+decaps and fillers  57,709          310,043      771,715
+==================  ==============  ===========  ===========
+
+Logic, flops and clock gates come to 220,173, the figure that the
+specification's 218,000 estimates. With the trees, repeaters and buffers there
+are 372,097 placed cells, and taps, endcaps and fill come on top.
 
 Top power grid
 ~~~~~~~~~~~~~~
 
 Supply enters from bumps that alternate VDD and VSS on a 50 um grid centred on
-the die (7 x 15, 53 VDD and 52 VSS on the first die), so bumps of one net are
+the die (7 x 15, 53 VDD and 52 VSS on the built die of 354.7 x 756.3 um,
+``flow/dolphin_psb/bumps.toml``), so bumps of one net are
 71 um apart on the diagonal and 100 um along a row.
 
 =====  ==========  ==========  ==========  ========================================

@@ -56,4 +56,11 @@ flat on final netlist       flat timing     +67.3     0       +12.1   --        
 whole sign-off, frozen RTL  sign-off        +66.8     0       +12.1   0         120    11,690    ``dolphin_psb_signoff_final.rst``
 partition straps 0.12 um    sign-off        +26.3     0       +10.8   0         0      10,947    ``dolphin_psb_signoff_pass.rst``
 make signoff, clean clone   sign-off        +26.3     0       +10.8   0         0      10,947    ``make_signoff_clean.rst``
+designed clock tree         global route    +20.0     0       +10.1   486 [2]_  --     --        ``dolphin_psb_clock_tree.rst``
+designed clock tree         routed          +2.9      0       +12.0   --        0      --        ``dolphin_psb_clock_tree.rst``
+designed clock tree         sign-off [3]_   +18.5     0       +12.0   --        --     --        ``dolphin_psb_clock_tree.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
+
+.. [2] gcells over capacity after the global-route repairs (1,416 on the stock
+   tree); detailed routing closed with no marker.
+.. [3] ``--only slack,electrical,clocks``.

@@ -1,8 +1,11 @@
 Placed cells by kind, both levels
 =================================
 
-``make cells`` on the final databases of the signed-off layouts (the ones that
-``make_signoff_clean.rst`` rebuilt byte for byte). It reads each level's
+``make cells`` on the final databases of the signed-off layouts, those of the
+designed top clock (``dolphin_psb_clock_tree.rst``) that
+``make_signoff_closure.rst`` signs off. The first table of this record, from
+the layouts of ``make_signoff_clean.rst``, had 27,860 hold buffers, 631
+clock-tree buffers and 37,147 repeaters at the top. It reads each level's
 ``final.odb`` and sorts every instance into exactly one kind by its master and
 by the name that the flow gave it. The whole block is eight partitions plus the
 top. The table is ``block.rst`` as the run wrote it::
@@ -10,34 +13,34 @@ top. The table is ``block.rst`` as the run wrote it::
     ==================  ====================  =================  ===========
     Kind                psb_port (each of 8)  dolphin_psb (own)  whole block
     ==================  ====================  =================  ===========
-    logic                             17,234             17,185      155,057
+    logic                             17,234             17,213      155,085
     flops                              7,194              6,424       63,976
     clock gates                          137                 16        1,112
-    clock-tree buffers                   836                631        7,319
-    repeaters                          1,905             37,147       52,387
-    port buffers                       1,988              6,390       22,294
-    hold buffers                       6,935             27,860       83,340
+    clock-tree buffers                   836                739        7,427
+    repeaters                          1,905             37,590       52,830
+    port buffers                       1,988              6,417       22,321
+    hold buffers                       6,935             13,866       69,346
     taps                                 889              4,745       11,857
     endcaps                            3,030             16,462       40,702
-    decaps                            36,364            247,343      538,255
-    fillers                           21,352             60,717      231,533
+    decaps                            36,361            250,183      541,071
+    fillers                           21,348             59,860      230,644
     SRAMs                                 10                  0           80
     partitions                             0                  8            8
-    total                             97,874            424,928    1,207,920
+    total                             97,867            413,523    1,196,459
     ==================  ====================  =================  ===========
 
 The specification's "about 218,000 placed cells" is eight partitions of about
 25,000 and a top of about 18,000, which it calls 43,000 cells of unique logic,
 all estimated before layout. It therefore counts what synthesis makes: logic,
-flops and clock gates. Here those come to 220,145 (8 x 24,565 + 23,625),
+flops and clock gates. Here those come to 220,173 (8 x 24,565 + 23,653),
 against 220,094 synthesized over both levels (``all_levels_cells`` of the
 sign-off). The clock trees, repeaters, port and hold buffers, taps, endcaps,
 fill and decaps come from layout and lie outside that figure. The targets
-check's 385,485 placed cells are every standard cell of the layout without
-taps, endcaps, fill and decaps.
+check's placed cells are every standard cell of the layout without taps,
+endcaps, fill and decaps: 372,097 here (385,485 on the stock clock tree).
 
 Most of the top's own cells are there for the crossbar's long wires and for
-hold: 37,147 repeaters and 27,860 hold buffers against 23,625 cells of logic,
+hold: 37,590 repeaters and 13,866 hold buffers against 23,653 cells of logic,
 flops and gates. In the partition, hold buffers are 6,935 of 36,229 standard
 cells.
 
