@@ -22,3 +22,25 @@ runs the layout part beside the function checks (``make -j 2 ci-function
 ci-layout``), with the two levels' function checks still one after the other
 at 12 cores each, so that the layout part's 250 s fall within the function
 checks' 780 s. No check was dropped.
+
+The new order was run the same way on a fresh clone of commit 0de6f69, with an
+empty HOME and an empty build folder, while a whole sign-off of the top ran on
+four cores beside it.
+
+==================================================  =====  ========
+Step                                                Start  Took (s)
+==================================================  =====  ========
+top function checks [3]_                                0       524
+partition function checks [4]_                        526       213
+layout part, beside them: both syntheses, the           0       250
+partition's layout to scan stitching, floorplan
+check self-test, equivalence and both early
+sign-offs
+whole run (``ci: all steps passed``)                          741
+==================================================  =====  ========
+
+.. [3] design 5 s, bench 81 s, coverage 86 s and mutants 523 s.
+.. [4] design 14 s, bench 92 s, coverage 99 s and mutants 213 s.
+
+The whole run took 12.4 minutes against 17.2 before, with every check still
+in it. The mutant draws, on 12 cores, are now most of it.
