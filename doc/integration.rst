@@ -91,20 +91,25 @@ tree from the pin through the top into every partition. Both clocks must run
 while either reset is asserted.
 
 Layout figures: clock insertion from the pin to the registers, flat through
-the partitions, from the targets check and the sign-off of
-``make_signoff_clean.rst``. The mean arrival is what the port budgets count
-from.
+the partitions, from the targets check on the layout of
+``make_signoff_closure.rst``, and the spread of the top's own registers from
+the flow's final report (``dolphin_psb_clock_tree.rst``). The port budgets
+count from a top register near the middle of that spread. TT was not
+measured.
 
-========  ======  ==================  ========  ============
-Clock     Corner  Insertion (ps)      Skew      Mean arrival
-========  ======  ==================  ========  ============
-clk       SS      634.5 to 806.4      171.9 ps  732 ps
-clk       TT      --                  --        550 ps
-clk       FF      386.1 to 491.6      105.5 ps  446 ps
-ring_clk  SS      641.2 to 754.1      112.9 ps  702 ps
-ring_clk  TT      --                  --        534 ps
-ring_clk  FF      393.5 to 466.0      72.5 ps   437 ps
-========  ======  ==================  ========  ============
+========  ======  ===============  ========  ======================
+Clock     Corner  Insertion (ps)   Skew      Top's registers (ps)
+========  ======  ===============  ========  ======================
+clk       SS      697.4 to 871.2   173.8 ps  800.6 to 830.3
+clk       FF      441.0 to 554.5   113.5 ps  441.0 to 461.4
+ring_clk  SS      615.3 to 1040.6  425.3 ps  720.7 to 1040.6
+ring_clk  FF      393.8 to 668.4   274.6 ps  407.0 to 590.0
+========  ======  ===============  ========  ======================
+
+The partitions' own trees span 95.5 ps at SS (their clock gates at 273 ps,
+their far SRAMs at 369 ps after the pin), which sets most of the flat skew of
+``clk``. The ``ring_clk`` spread comes from the top's ring registers, which
+the ring's trees clock late; the ring's period is 10 ns.
 
 Resets
 ------
@@ -228,7 +233,7 @@ synchronizers, holds ``rx_ready``, ``tx_valid`` and ``tx_active`` low so that
 the link layer sees no transfer, and keeps every port closed. It must stay low
 in functional operation. The scan flush on the final netlists passes 72 of 72
 chains, and flat timing in the shift mode gives setup +514.7 ps and hold
-+12.1 ps at FF (``make_signoff_clean.rst``).
++12.1 ps at FF (``make_signoff_closure.rst``).
 
 Memory BIST
 -----------
@@ -275,20 +280,21 @@ The drops of the two levels add, so the specification's 3% at 1.25 times peak
 =====================================  ================  ==============================
 Figure                                 Value             Run
 =====================================  ================  ==============================
-power, one partition                   45.35 mW          ``make_signoff_clean.rst``
-of it, the partition's ten SRAMs       35.72 mW          ``make_signoff_clean.rst``
-power, whole block                     427.27 mW         ``make_signoff_clean.rst``
-of it, the top's own cells             64.47 mW          ``make_signoff_clean.rst``
-drop, partition, 1 x                   VDD 0.39%,        ``psb_port_tracker_grid.rst``
+power, one partition                   45.35 mW          ``make_signoff_closure.rst``
+of it, the partition's ten SRAMs       35.72 mW          ``make_signoff_closure.rst``
+power, whole block                     423.73 mW         ``make_signoff_closure.rst``
+of it, the top's own cells             60.93 mW          ``make_signoff_closure.rst``
+drop, partition, 1 x                   VDD 0.39%,        ``make_signoff_closure.rst``
                                        VSS 0.37%
                                        (limit 0.5%)
-drop, top from the bumps, 1 x          VDD 1.50%,        ``dolphin_psb_signoff_pass.rst``
+drop, top from the bumps, 1 x          VDD 1.50%,        ``make_signoff_closure.rst``
                                        VSS 1.51%
                                        (limit 1.9%)
 drop, both levels added, 1 x           VDD 1.89%,        sum of the two rows above
                                        VSS 1.88%
                                        (limit 2.4%)
-drop, both levels, 1.25 x peak         not yet run       --
+drop, both levels, 1.25 x peak         VDD 0.58%,        ``ir_peak_1p25.rst``
+                                       VSS 0.64%
                                        (limit 3%)
 =====================================  ================  ==============================
 

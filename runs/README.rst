@@ -10,8 +10,9 @@ sign-off; it is written by ``signoff run ... --record`` and compared by the
 sign-off's ``record`` check.
 
 Pictures: ``psb_port_final.png`` and ``dolphin_psb_final.png`` show the
-routed layouts that the last whole sign-off of each level read (partition in
-``psb_port_tracker_grid.rst``, top in ``dolphin_psb_signoff_pass.rst``). They
+routed layouts that the last whole sign-off of each level read
+(``make_signoff_closure.rst``; the partition's picture is of its layout in
+``psb_port_tracker_grid.rst``, whose placement and cells are unchanged). They
 are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
 (top) as
 ``build/LEVEL/reports/final.png`` by ``make route-LEVEL``, then cut down with
@@ -39,6 +40,7 @@ grid without corridor       sign-off        +105.0    0       +10.8   0         
 whole sign-off, PASS        sign-off        +105.0    0       +10.8   0         0      5,579     ``psb_port_signoff_pass.rst``
 tracker grid 0.12 straps    sign-off        +98.5     0       +10.7   0         0      5,579     ``psb_port_tracker_grid.rst``
 make signoff, clean clone   sign-off        +98.5     0       +10.7   0         0      5,579     ``make_signoff_clean.rst``
+make signoff, new clock     sign-off        +98.0     0       +10.7   0         0      5,579     ``make_signoff_closure.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb
@@ -58,7 +60,8 @@ partition straps 0.12 um    sign-off        +26.3     0       +10.8   0         
 make signoff, clean clone   sign-off        +26.3     0       +10.8   0         0      10,947    ``make_signoff_clean.rst``
 designed clock tree         global route    +20.0     0       +10.1   486 [2]_  --     --        ``dolphin_psb_clock_tree.rst``
 designed clock tree         routed          +2.9      0       +12.0   --        0      --        ``dolphin_psb_clock_tree.rst``
-designed clock tree         sign-off [3]_   +18.5     0       +12.0   --        --     --        ``dolphin_psb_clock_tree.rst``
+attempt 5 of the clock      sign-off [3]_   +18.5     0       +12.0   --        --     --        ``dolphin_psb_clock_tree.rst``
+make signoff, new clock     sign-off        +8.2      0       +11.9   --        0      9,631     ``make_signoff_closure.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 .. [2] gcells over capacity after the global-route repairs (1,416 on the stock

@@ -33,29 +33,34 @@ unparsed input.
 Result
 ------
 
-The run read the routed databases that the last whole sign-off of each level
-read, with that run's power tables::
+The run in ``make signoff`` of ``make_signoff_closure.rst`` read the routed
+databases of the designed top clock, with that run's power tables::
 
     psb_port VDD: worst 1.52 mV (0.22%) at clkbuf_leaf_6__07903_ (21.55, 123.39)
     psb_port VSS: worst 1.29 mV (0.18%) at clkbuf_leaf_6__07903_ (21.55, 123.12)
-    dolphin_psb VDD: worst 5.95 mV (0.85%) at clkbuf_15_10_0_clk (219.78, 594.81)
-    dolphin_psb VDD: worst at psb_port pins 2.56 mV (0.37%) at u_port2
-    dolphin_psb VSS: worst 9.46 mV (1.35%) at hold110114 (330.13, 0.00)
-    dolphin_psb VSS: worst at psb_port pins 3.60 mV (0.51%) at u_port7
-    sum VDD: 2.56 + 1.52 = 4.08 mV (0.58%), at most 3%
-    sum VSS: 3.60 + 1.29 = 4.89 mV (0.70%), at most 3%
+    dolphin_psb VDD: worst 4.94 mV (0.71%) at rebuffer66270 (203.18, 262.17)
+    dolphin_psb VDD: worst at psb_port pins 2.54 mV (0.36%) at u_port2
+    dolphin_psb VSS: worst 4.85 mV (0.69%) at u_allocator.depth_q\[208\]$_DFF_P_ (154.57, 369.36)
+    dolphin_psb VSS: worst at psb_port pins 3.20 mV (0.46%) at u_port7
+    sum VDD: 2.54 + 1.52 = 4.06 mV (0.58%), at most 3%
+    sum VSS: 3.20 + 1.29 = 4.49 mV (0.64%), at most 3%
     ir-peak: pass
 
-========================================  ===========  ===========
-At 1.25 times (27.78 mW a partition,      VDD          VSS
-302.86 mW the top with partitions)
-========================================  ===========  ===========
-Partition, worst                          0.22%        0.18%
-Top, worst                                0.85%        1.35%
-Top, worst at a partition's pins          0.37%        0.51%
-Sum (partition and its pins)              0.58%        0.70%
-Limit                                     3%           3%
-========================================  ===========  ===========
+==========================================  ===========  ===========
+At 1.25 times peak power                    VDD          VSS
+==========================================  ===========  ===========
+Partition, worst                            0.22%        0.18%
+Top, worst                                  0.71%        0.69%
+Top, worst at a partition's pins            0.36%        0.46%
+Sum (partition and its pins)                0.58%        0.64%
+Limit                                       3%           3%
+==========================================  ===========  ===========
+
+The pictures ``psb_port_ir_peak.png`` and ``dolphin_psb_ir_peak.png`` are the
+maps that this run drew (``scripts/ir_peak.py``). An earlier run on the
+layouts of ``make_signoff_clean.rst`` (stock top clock) read sums of 0.58% and
+0.70%, with the top's worst VSS point on a hold buffer at its south edge; the
+remarks below on the power figures come from that run.
 
 At the workload's own power the partition draws 22.23 mW (cells 9.63 mW,
 SRAMs 12.60 mW) and the top 242.29 mW (its own cells 64.47 mW). The top's worst

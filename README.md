@@ -16,45 +16,76 @@ The routed top level (`make route-dolphin_psb`): partitions in two columns of
 four, the right column mirrored, the crossbar stages and allocator in the
 spine.
 
-**Status: both levels say SIGNOFF PASS, from a clean checkout.** `make
-signoff` on a fresh clone with an empty build folder rebuilt both levels from
-the frozen RTL to GDS, ran the sign-off command on each (SIGNOFF PASS, 27
-checks at the partition and 29 at the top) and the own checks at both levels,
-all passing, in 186 minutes (`runs/make_signoff_clean.rst`). Its layouts are
-byte for byte those of the recorded whole sign-offs
-(`runs/psb_port_tracker_grid.rst`, `runs/dolphin_psb_signoff_pass.rst`).
+**Status: both levels say SIGNOFF PASS from a clean checkout, on the top's
+designed clock tree and scan pin plan.** `make signoff SIGNOFF_ARGS=--record`
+on a fresh clone with an empty build folder rebuilt both levels from the
+frozen RTL to GDS, ran the sign-off command on each (SIGNOFF PASS, 27 checks at the partition and 28 at the top) and the own
+checks at both levels, the IR drop at 1.25 times peak power and the memory
+BIST on the final netlists, all passing, in 165 minutes
+(`runs/make_signoff_closure.rst`); its figures are in `runs/signoff.csv`.
 Nothing is pending in `signoff/pending`.
+
+The top's clock is now built from the floorplan (a trunk from the middle of
+the spine, a tap level with each row of partitions, delay chains for the
+partitions' own latency; `runs/dolphin_psb_clock_tree.rst`). Of its aims, the
+register skew on `clk` is met (29.8 ps at SS); three are not met after six
+attempts and stay open with their best figures: flat `clk` skew (173.8 ps at
+SS, the partition alone spans 95.5 ps), hold buffers at the top (13,866, down
+from 31,700, against fewer than 5,000) and top setup above +60 ps (+8.2 ps).
+What holds the last two back is the top's ports into the partitions, whose
+clock paths the derates act on from end to end.
+
+Open and known weaknesses:
+
+- Top setup above +60 ps, flat `clk` skew at most 100 ps and fewer than 5,000
+  hold buffers at the top are aims not met (figures above and in
+  `runs/dolphin_psb_clock_tree.rst`). Some ports into the partitions carry
+  more hold delay than sign-off needs (`link0_rx_class[1]` keeps +46 ps of
+  hold at FF); trimming it on the routed layout was not tried.
+- `ring_clk` spreads over 425 ps flat at SS, mostly the top's few ring
+  registers clocked late; the ring's trees were built with less care.
+- The release run (`--release`, with the own checks registered as faults) and
+  more drc draws of the top have not been run.
+- The IR checks count each SRAM's Liberty power and the specification's
+  figure together, which may overstate the partition's power
+  (`runs/ir_peak_1p25.rst`); the top's hand-off LEF has its supply pins on M1,
+  M2, M6 and M8, none on M9.
+- Five mutants that no test at the ports can catch are argued in the
+  specification's verification section.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0 | +67.7 ps placed; +98.5 ps at sign-off | `runs/psb_port_tracker_grid.rst` |
-| Hold at FF, partition | >= 0 | +10.7 ps at sign-off | `runs/psb_port_tracker_grid.rst` |
-| Core clock, setup at SS, top | 1.25 ns, WNS >= 0 | -41.0 ps first placement; +26.3 ps at sign-off | `runs/dolphin_psb_signoff_pass.rst` |
-| Hold at FF, top | >= 0 | +10.8 ps at sign-off | `runs/dolphin_psb_signoff_pass.rst` |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup +36.2 ps, hold +33.3 ps SS, +12.1 ps FF (functional mode); shift mode setup +514.7 ps, hold +12.1 ps FF | `runs/dolphin_psb_signoff_pass.rst` |
+| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0 | +98.0 ps at sign-off | `runs/make_signoff_closure.rst` |
+| Hold at FF, partition | >= 0 | +10.7 ps at sign-off | `runs/make_signoff_closure.rst` |
+| Core clock, setup at SS, top | 1.25 ns, WNS >= 0; above +60 ps aimed | +8.2 ps at sign-off (+26.3 ps on the stock tree); aim missed, worst path `link0_rx_class[1]` into its partition | `runs/make_signoff_closure.rst`, `runs/dolphin_psb_clock_tree.rst` |
+| Hold at FF, top | >= 0 | +11.9 ps at sign-off | `runs/make_signoff_closure.rst` |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup +9.5 ps, hold +33.3 ps SS, +12.1 ps FF (functional mode); shift mode setup +514.7 ps, hold +12.1 ps FF | `runs/make_signoff_closure.rst` |
 | Sustained throughput, every port and direction | 25.6 GB/s | 25.6 GB/s (`bench_port_gbps`) | bench `test=workload` |
 | Latency, empty queue | at most 12 cycles | 11 cycles | bench `test=latency` |
-| Bench runs | all pass | 12 of 12 | `signoff run ... --only bench` |
-| Bench on synthesized and final netlists (gatesim) | every run passes | 24 of 24 at both levels | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
-| DRC | no class beyond a stock block's | partition passes (47 of 234 windows, and four more draws); top passes (548 of 2,736 windows) | `runs/psb_port_tracker_grid.rst`, `runs/dolphin_psb_signoff_pass.rst` |
-| Power at the workload | -- | 45.35 mW a partition, 427.27 mW in all | `runs/make_signoff_clean.rst` |
-| Mutants, all modules / control | 85% / 70% | 93% / 95% at both levels (28 of 30, 19 of 20) | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
-| Coverage, lines / branches | 90% / 90% | top 99.6% / 99.4%, partition 99.4% / 99.3% | `runs/psb_port_signoff_pass.rst`, `runs/dolphin_psb_signoff_final.rst` |
+| Bench runs | all pass | 16 of 16 bench items at each level | `runs/make_signoff_closure.rst` |
+| Bench on synthesized and final netlists (gatesim) | every run passes | 24 of 24 at both levels | `runs/make_signoff_closure.rst` |
+| DRC | no class beyond a stock block's | partition passes (47 of 234 windows; four more draws on its layout before the clock transition limit, `runs/psb_port_tracker_grid.rst`); top passes (548 of 2,736 windows) | `runs/make_signoff_closure.rst`, `runs/psb_port_tracker_grid.rst` |
+| Power at the workload | -- | 45.35 mW a partition, 423.73 mW in all | `runs/make_signoff_closure.rst` |
+| Mutants, all modules / control | 85% / 70% | partition 93% / 95% (28 of 30, 19 of 20); top 97% / 95% (29 of 30, 19 of 20) | `runs/make_signoff_closure.rst` |
+| Coverage, lines / branches | 90% / 90% | top 99.6% / 99.4%, partition 99.4% / 99.3% | `runs/make_signoff_closure.rst` |
 | Partition utilization | 52% | 50.8% placed, 54.5% routed | `scripts/check_floorplan.tcl`, `scripts/targets.tcl` |
 | Top channels | at most 10 um | at most 8.16 um | `scripts/targets.tcl` |
-| SLVT share | at most 32% of cells | 0.5% partition, 3.7% top (final netlists) | `scripts/targets.tcl` |
-| Clock skew and insertion, partition | no limit set | clk: skew 95.8 ps SS, 59.4 ps FF; insertion 273.2 to 369.0 ps SS. ring_clk: skew 19.5 ps SS, 11.9 ps FF | `runs/make_signoff_clean.rst` (`scripts/targets.tcl`) |
-| Clock skew and insertion, top (flat, through the partitions) | no limit set | clk: skew 171.9 ps SS, 105.5 ps FF; insertion 634.5 to 806.4 ps SS. ring_clk: skew 112.9 ps SS, 72.5 ps FF | `runs/make_signoff_clean.rst` (`scripts/targets.tcl`) |
-| Clock-tree slew at every tree pin | limited only where the SDC sets `set_max_transition -clock_path`; it sets none | worst 52.7 ps SS, 40.3 ps FF (partition, 9,150 pins); 52.7 ps SS, 41.9 ps FF (top, 80,918 pins); nothing judged | `runs/make_signoff_clean.rst` (`scripts/targets.tcl`) |
+| SLVT share | at most 32% of cells | 0.5% partition, 4.3% over the whole block (final netlists) | `scripts/targets.tcl` |
+| Clock skew and insertion, partition | no limit set | clk: skew 95.5 ps SS, 59.2 ps FF; insertion 273.2 to 368.8 ps SS. ring_clk: skew 19.5 ps SS, 11.9 ps FF | `runs/make_signoff_closure.rst` (`scripts/targets.tcl`) |
+| Register skew on `clk`, the top's own registers | at most 40 ps at SS aimed | 29.8 ps SS, 20.4 ps FF (67 ps on the stock tree) | `runs/dolphin_psb_clock_tree.rst` |
+| Clock skew and insertion, top (flat, through the partitions) | at most 100 ps at SS aimed for `clk` | clk: skew 173.8 ps SS, 113.5 ps FF, aim missed (the partition alone spans 95.5 ps); insertion 697.4 to 871.2 ps SS. ring_clk: skew 425.3 ps SS, 274.6 ps FF | `runs/make_signoff_closure.rst` (`scripts/targets.tcl`) |
+| Clock-tree slew at every tree pin | at most 60 ps at every corner (`set_max_transition -clock_path`) | worst 52.2 ps SS, 40.1 ps FF (partition, 9,150 pins); 53.2 ps SS, 44.5 ps FF (top, 81,134 pins); none over | `runs/make_signoff_closure.rst` (`scripts/targets.tcl`) |
 | Layers | partition to M6, top to M7, M8/M9 power | as set in the flow | `scripts/check_floorplan.tcl` |
-| Cells, partition | 25,000 planned, 50,000 limit | 24,584 synthesized, 36,229 routed | synthesis, `runs/make_signoff_clean.rst` |
-| Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 99,740 routed (about 31,700 hold buffers) | synthesis, `runs/dolphin_psb_route.rst` |
-| Placed cells, whole block | about 218,000 | 220,094 synthesized over both levels (`all_levels_cells`); 385,485 placed with the clock trees, repeaters, hold buffers and taps | `runs/dolphin_psb_signoff_final.rst`, `runs/make_signoff_clean.rst` |
+| Cells, partition | 25,000 planned, 50,000 limit | 24,574 synthesized, 36,229 placed | synthesis, `runs/cell_breakdown.rst` |
+| Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 82,265 placed (13,866 hold buffers, 31,700 on the stock tree; fewer than 5,000 aimed, missed) | synthesis, `runs/cell_breakdown.rst`, `runs/dolphin_psb_clock_tree.rst` |
+| Placed cells, whole block | about 218,000 | 220,173 of logic, flops and clock gates, which the figure counts; 372,097 placed with the clock trees, repeaters, port and hold buffers; taps, endcaps and fill on top (table in `doc/spec.rst`, "Placed cells") | `runs/cell_breakdown.rst` |
 | SRAMs | 80 | 80 (10 a partition) | `scripts/targets.tcl` |
-| Static IR drop, partition | 0.5% at workload power | 0.39% VDD, 0.37% VSS | `runs/psb_port_tracker_grid.rst` |
-| Static IR drop, top | 1.9% at workload power | 1.50% VDD, 1.51% VSS, fed at the bumps | `runs/dolphin_psb_signoff_pass.rst` |
+| Static IR drop, partition | 0.5% at workload power | 0.39% | `runs/make_signoff_closure.rst` |
+| Static IR drop, top | 1.9% at workload power | 1.50% VDD, 1.51% VSS, fed at the bumps | `runs/make_signoff_closure.rst` |
+| Static IR drop at 1.25 times peak power, both levels added | 3% | 0.58% VDD, 0.64% VSS (top's worst at a partition's pins plus the partition's own worst) | `runs/ir_peak_1p25.rst` |
+| Memory BIST on the final netlists | all 80 SRAMs pass, a faulty one found | 80 pass; one stuck bit found at `mbist_fail` and in port 5's status register; a start with traffic queued is refused (typical-only SRAM models) | `runs/mbist_final_netlist.rst` |
 | Scan shift through every chain | all chains flush | 8 of 8 partition, 72 of 72 top | `scripts/scan_flush.py` |
 | Control outputs known after reset (four states) | none unknown | 14 of 14 partition, 38 of 38 top | `scripts/reset_bench.py` |
 
@@ -77,15 +108,17 @@ tools listed in `tools/README.rst`, which says which tool runs each step.
 | `make place-dolphin_psb` | top: synthesis, floorplan, grid, placement |
 | `make equiv-psb_port` | equivalence of the CI netlist with the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on each level, then the own checks |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each level, then the own checks, the IR drop at 1.25 times peak power and the memory BIST on the final netlists (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make handoff` | hand-off views of both levels with a manifest, each read back once (after `make signoff-build`) |
+| `make cells` | placed cells of both levels by kind |
 
 `build/` is not part of the repository; make it a link to a cache folder if
 the results should outlive the checkout.
 
-CI (`make ci`) runs the bench, coverage and mutants at both levels, then the
-partition's flow through placement, equivalence and the early sign-off. It
-takes close to or over the 20 minutes aimed at: the mutants at both levels
-take most of it. The figures in the table name the run that
+CI (`make ci`) runs the bench, coverage and mutants at both levels, and beside
+them the partition's flow through placement, equivalence and the early
+sign-off. On a fresh clone with an empty HOME it took 12.4 minutes
+(`runs/ci_time.rst`); the mutants at both levels take most of it. The figures in the table name the run that
 made them; the partition figures come from its layout after the power-grid
 change, the top's from its final layout.
 
