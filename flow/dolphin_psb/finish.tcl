@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-load_stage 8_route
+load_stage 9_eco
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 
