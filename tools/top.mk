@@ -28,6 +28,7 @@ TOP_BACK := flow/common.tcl flow/dolphin_psb/views.tcl flow/dolphin_psb/report.t
 TOP_CLOCK := flow/dolphin_psb/clock.tcl flow/dolphin_psb/scan.tcl flow/psb_port/scan.tcl $(PORT)/reports/final.txt
 TOP_CTS := $(TOP_BACK) $(TOP_CLOCK) flow/dolphin_psb/cts.tcl
 TOP_ROUTE := $(TOP_BACK) $(TOP_CLOCK) flow/dolphin_psb/route.tcl
+TOP_ECO := $(TOP_BACK) flow/dolphin_psb/eco.tcl
 TOP_FINISH := $(TOP_BACK) flow/dolphin_psb/finish.tcl
 
 $(eval $(call signature,$(TOP)/sig/synth,$(RTL) constraints/dolphin_psb.sdc tools/synth.tcl))
@@ -39,7 +40,8 @@ $(eval $(call signature,$(TOP)/sig/detail,$(TOP)/4_scan.odb $(TOP_PLACE)))
 $(eval $(call signature,$(TOP)/sig/cts,$(TOP)/5_place.odb $(TOP_CTS)))
 $(eval $(call signature,$(TOP)/sig/global_route,$(TOP)/6_cts.odb $(TOP_ROUTE)))
 $(eval $(call signature,$(TOP)/sig/route,$(TOP)/7_global_route.odb $(TOP_ROUTE)))
-$(eval $(call signature,$(TOP)/sig/finish,$(TOP)/8_route.odb $(TOP_FINISH)))
+$(eval $(call signature,$(TOP)/sig/eco,$(TOP)/8_route.odb $(TOP)/8_route.spef $(TOP_ECO)))
+$(eval $(call signature,$(TOP)/sig/finish,$(TOP)/9_eco.odb $(TOP_FINISH)))
 $(eval $(call signature,$(TOP)/sig/gds,$(TOP)/final.def $(PORT)/final.gds \
 	$(TOP_PORT_VIEWS)/psb_port.lef scripts/stream_gds.py))
 
@@ -107,10 +109,20 @@ $(TOP)/8_route.odb: $(TOP)/sig/route
 		|| { tail -20 $(TOP)/logs/8_route.log; exit 1; }
 	@head -5 $(TOP)/reports/8_route.txt
 
+$(TOP)/8_route.spef: $(TOP)/8_route.odb
+	@test -s $@
+
+# ECO on the routed database: hold delay given back on the ports into the partitions
+$(TOP)/9_eco.odb: $(TOP)/sig/eco
+	$(TOP_ENV) $(PNR) -exit flow/dolphin_psb/eco.tcl > $(TOP)/logs/9_eco.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/9_eco.log; exit 1; }
+	@grep -E "^(hold cells removed|delay cells resized|hold after)" $(TOP)/logs/9_eco.log
+	@head -3 $(TOP)/reports/9_eco.txt
+
 # Fill and the final database; final.def is written with it
 $(TOP)/final.odb: $(TOP)/sig/finish
-	$(TOP_ENV) $(PNR) -exit flow/dolphin_psb/finish.tcl > $(TOP)/logs/9_finish.log 2>&1 \
-		|| { tail -20 $(TOP)/logs/9_finish.log; exit 1; }
+	$(TOP_ENV) $(PNR) -exit flow/dolphin_psb/finish.tcl > $(TOP)/logs/10_finish.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/10_finish.log; exit 1; }
 	@head -5 $(TOP)/reports/final.txt
 
 $(TOP)/final.def: $(TOP)/final.odb
@@ -120,9 +132,9 @@ $(TOP)/final.def: $(TOP)/final.odb
 $(TOP)/final.gds: $(TOP)/sig/gds
 	klayout -zz -r scripts/stream_gds.py -rd routed=$(TOP)/final.def -rd out=$@ \
 		-rd lefs="$(GDS_LEFS) $(abspath $(TOP_PORT_VIEWS))/psb_port.lef" -rd cells="$(GDS_CELLS)" \
-		-rd blocks=$(PORT)/final.gds > $(TOP)/logs/10_gds.log 2>&1 \
-		|| { tail -20 $(TOP)/logs/10_gds.log; exit 1; }
-	@tail -1 $(TOP)/logs/10_gds.log
+		-rd blocks=$(PORT)/final.gds > $(TOP)/logs/11_gds.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/11_gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/11_gds.log
 
 # Bump feed points for the top's sign-off, written beside their generator and committed
 bumps-dolphin_psb: $(TOP)/2_pdn.odb
