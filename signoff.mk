@@ -10,15 +10,18 @@ SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 # Cores for each run: the top's whole run peaked near 25 GB at four
 SIGNOFF_JOBS_PORT := 8
 SIGNOFF_JOBS_TOP := 4
-# --record, in a run that is to write runs/signoff.csv anew
+# --record, in a run that is to write runs/signoff.csv anew; --release plants the faults too
 SIGNOFF_ARGS :=
+# The top's faults at a release run the IR drop check in a copy of the project, which holds no run
+# folder but its report, so the check is told where the two runs wrote their power tables
+SIGNOFF_ENV_TOP = IR_POWER=$(abspath $(IR_POWER))
 
 .PHONY: signoff signoff-build
 
 signoff: signoff-build
 	rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/psb_port.toml -j $(SIGNOFF_JOBS_PORT) $(SIGNOFF_ARGS) || echo "psb_port: sign-off" >> $(SIGNOFF_MISSES)
-	signoff run signoff/dolphin_psb.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) || echo "dolphin_psb: sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_ENV_TOP) signoff run signoff/dolphin_psb.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) || echo "dolphin_psb: sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k $(addprefix checks-,$(CHECK_LEVELS)) || echo "own checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) ir-peak || echo "IR drop at 1.25 times peak power" >> $(SIGNOFF_MISSES)
 	$(MAKE) mbist-final || echo "memory BIST on the final netlist" >> $(SIGNOFF_MISSES)

@@ -51,3 +51,25 @@ reason = "outside resets, asserted asynchronously and released through two-flop 
 scheme = "synchroniser"
 from = ["mbist_start"]
 reason = "outside pin, through a two-flop psb_sync before its edge detector"
+
+# Own checks, each seen to fail on a planted input at a release. The IR drop at 1.25 times peak
+# power reads the power tables of both levels' sign-off runs, and the top's is written by this run,
+# so the check sits here. A copy holds no run folder but its report, so the check reads the tables
+# where the runs wrote them: make signoff gives their folder as IR_POWER, and without it the check
+# finds no table and fails.
+[[fault]]
+name = "ir_power_scaled"
+build = "sed -i 's/^IR_SCALE ?= 1.25$/IR_SCALE ?= 10/' tools/ir.mk && grep -qx 'IR_SCALE ?= 10' tools/ir.mk"
+command = "make as-built-ir-peak"
+says = "% over 3%"
+needs = ["build/psb_port/final.odb", "build/dolphin_psb/final.odb"]
+release = true
+
+# Memory BIST: it reads the top's final database, so it sits at the top
+[[fault]]
+name = "mbist_sram_bit_lost"
+patch = "tests/cases/faults/sram_bit_lost.patch"
+command = "make as-built-mbist-final"
+says = "mbist_fail 1 after the test, expected 0"
+needs = ["build/dolphin_psb/final.odb", "build/psb_port/views/psb_port.v"]
+release = true

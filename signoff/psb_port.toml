@@ -79,3 +79,48 @@ reason = "read data and error loaded with ack and held while ack is high; the ri
 scheme = "qualified"
 from = ["u_ring_node.pool_rsv", "u_ring_node.pool_shared", "u_ring_node.track_rsv_req", "u_ring_node.track_rsv_rwd", "u_ring_node.hostmap"]
 reason = "configuration written only while the port is disabled and copied by the core only on the ENABLE write, which arrives through the synchronized req"
+
+# Own checks, each seen to fail on a planted input at a release. These five read only the
+# partition's final layout, views and netlist, which make signoff builds before either level's
+# sign-off runs, so they sit at the cheaper level; their outputs are written afresh in each copy.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/faults/cut_scan_chain.py build/psb_port/views/psb_port.v"
+command = "make as-built-scan-psb_port"
+says = "scan shift psb_port: FAIL"
+needs = ["build/psb_port/views/psb_port.v"]
+release = true
+
+[[fault]]
+name = "reset_output_floating"
+build = "python3 tests/cases/faults/float_output.py build/psb_port/views/psb_port.v link_tx_active"
+command = "make as-built-reset-psb_port"
+says = "unknown: link_tx_active"
+needs = ["build/psb_port/views/psb_port.v"]
+release = true
+
+[[fault]]
+name = "flat_slow_parasitics"
+build = "python3 tests/cases/faults/scale_parasitics.py build/psb_port/views/psb_port_SS.spef 10"
+command = "make as-built-flat-psb_port"
+says = "flat timing psb_port func: FAIL"
+needs = ["build/psb_port/views/psb_port.v", "build/psb_port/views/psb_port_SS.spef", "build/psb_port/views/psb_port_FF.spef"]
+release = true
+
+# The clock tree's slew limit lowered from 60 to 40 ps, under the worst pin at both corners
+[[fault]]
+name = "targets_clock_slew"
+build = "sed -i 's/set_max_transition 60 -clock_path/set_max_transition 40 -clock_path/' constraints/psb_port.sdc && grep -q 'set_max_transition 40 -clock_path' constraints/psb_port.sdc"
+command = "make as-built-targets-psb_port"
+says = "targets psb_port func: FAIL"
+needs = ["build/psb_port/final.odb", "build/psb_port/views/psb_port.v", "build/psb_port/views/psb_port_SS.spef", "build/psb_port/views/psb_port_FF.spef"]
+release = true
+
+# The placement's DEF with link_rx_valid moved to the spine edge, as in CI
+[[fault]]
+name = "floorplan_pin_moved"
+build = "python3 scripts/move_pin.py build/psb_port/5_place.def link_rx_valid east build/psb_port/moved.def && mv build/psb_port/moved.def build/psb_port/5_place.def"
+command = "CHECK_DEF=build/psb_port/5_place.def make as-built-check-floorplan-psb_port"
+says = "link_rx_valid on M4, not the west edge"
+needs = ["build/psb_port/5_place.def"]
+release = true
