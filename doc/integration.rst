@@ -198,6 +198,13 @@ and for the partition. ``make views-psb_port`` builds the partition's, and
 ``make gds-psb_port gds-dolphin_psb`` the GDS of each level. Setup is signed off at SS and hold at FF, each with 5%
 on-chip variation, and the typical view serves power.
 
+The block's LEF gives its supply pins where the bumps land: one M9 shape on
+each strap of the bump's own net under each 16 um pad, 159 for VDD and 156
+for VSS, the same straps that the sign-off's static drop feeds. The LEF also
+has small supply shapes on M1, M2, M6 and M8 where straps and rails meet the
+die edge, but the block is meant to be fed from its bumps alone. ``make
+handoff`` fails if the count of M9 shapes differs from the bump file's.
+
 ======  ==============  ================================
 Corner  Conditions      Use
 ======  ==============  ================================

@@ -93,6 +93,34 @@ if {$signals != [llength $ports]} { miss "$signals signal pins against [llength 
 foreach supply {VDD VSS} {
     if {![dict exists $pins $supply] || [dict get $pins $supply] == 0} { miss "no shapes for supply $supply" }
 }
+# Supply pins where the bumps land: one shape on each strap that sign-off feeds under a bump,
+# which the bump file gives at three points a strap
+if {[info exists ::env(BUMPS)]} {
+    set file [open $::env(BUMPS)]
+    set straps {VDD 0 VSS 0}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^sources\.(\w+)} $line -> net]} continue
+        if {[regexp {^\s*\["(\w+)",} $line -> layer]} { dict incr straps $net }
+    }
+    close $file
+    foreach mterm [$master getMTerms] {
+        set net [$mterm getName]
+        if {![dict exists $straps $net]} continue
+        set needed [expr {[dict get $straps $net] / 3}]
+        set landing 0
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} { incr landing }
+            }
+        }
+        if {$needed == 0 || $landing != $needed} {
+            miss "$net has $landing shapes on $layer against $needed bump straps"
+        } else {
+            puts "lef $design: $net has $landing shapes on $layer for $needed bump straps"
+        }
+    }
+}
+
 puts [format "lef %s: macro %.3f x %.3f um, %d signal pins (%d shapes) for %d ports, VDD %d and VSS %d shapes" \
     $design [expr {[lindex $size 0] / 1000.0}] [expr {[lindex $size 1] / 1000.0}] $signals $shapes \
     [llength $ports] [dict get $pins VDD] [dict get $pins VSS]]

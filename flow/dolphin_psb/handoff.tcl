@@ -40,6 +40,37 @@ read_db $build/final.odb
 
 switch $view {
     abstract {
+        # Supply pins where the bumps land: each 16 um pad on the M9 straps of its own net beneath
+        # it, as the bump plan places them. The database has only the straps' ends at the die edge.
+        set block [ord::get_db_block]
+        source [file join [file dirname [info script]] bump_grid.tcl]
+        set pad 16.0
+        set m9 [[ord::get_db_tech] findLayer M9]
+        set landed {VDD 0 VSS 0}
+        for {set row 0} {$row < $bump_rows} {incr row} {
+            for {set column 0} {$column < $bump_columns} {incr column} {
+                set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+                set x [expr {$bump_x0 + $column * $bump_pitch}]
+                set y [expr {$bump_y0 + $row * $bump_pitch}]
+                set bterm [$block findBTerm $net]
+                foreach swire [[$block findNet $net] getSWires] {
+                    foreach box [$swire getWires] {
+                        if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+                        set strap_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                        if {abs($strap_x - $x) > $pad / 2} continue
+                        set bottom [ord::microns_to_dbu [expr {$y - $pad / 2}]]
+                        set top [ord::microns_to_dbu [expr {$y + $pad / 2}]]
+                        if {[$box yMin] > $bottom || [$box yMax] < $top} continue
+                        set pin [odb::dbBPin_create $bterm]
+                        odb::dbBox_create $pin $m9 [$box xMin] $bottom [$box xMax] $top
+                        $pin setPlacementStatus FIRM
+                        dict incr landed $net
+                    }
+                }
+            }
+        }
+        puts "abstract: M9 supply pins under the bumps, VDD [dict get $landed VDD], VSS [dict get $landed VSS]"
+
         # Every layer in use is blocked over the die
         write_abstract_lef -bloat_occupied_layers $out/$design.lef
         write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$design.v
