@@ -25,6 +25,7 @@ HANDOFF_PORT_INPUTS := $(PORT)/final.odb $(PORT)/final.gds \
 HANDOFF_TOP_INPUTS := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.gds \
 	$(addprefix $(TOP_PORT_VIEWS)/psb_port,.lef _SS.lib _TT.lib _FF.lib) \
 	flow/common.tcl flow/dolphin_psb/views.tcl flow/dolphin_psb/handoff.tcl scripts/handoff_sdc.tcl \
+	flow/dolphin_psb/bump_grid.tcl flow/dolphin_psb/bumps.toml \
 	constraints/dolphin_psb.sdc constraints/dolphin_psb_shift.sdc
 
 # $(1) level, $(2) build folder
@@ -86,7 +87,9 @@ $(HANDOFF_WORK)/dolphin_psb/views.ok: $(HANDOFF_WORK)/dolphin_psb/inputs
 # Read-back: the LEF into a fresh database (the partition's with the top's routed DEF), the GDS by
 # the viewer, the netlist and parasitics flat by the timer, and each corner's Liberty in a wrapper
 # against the flat timing of the named path at that corner
-HANDOFF_USER_DEF_psb_port := USER_DEF=$(abspath $(TOP))/final.def
+HANDOFF_LEF_ENV_psb_port := USER_DEF=$(abspath $(TOP))/final.def
+# The top's supply pins are checked against the straps that sign-off feeds under the bumps
+HANDOFF_LEF_ENV_dolphin_psb := BUMPS=$(abspath flow/dolphin_psb/bumps.toml)
 HANDOFF_CHECK_INPUTS_psb_port := $(HANDOFF_WORK)/dolphin_psb/inputs
 HANDOFF_NETLISTS_psb_port := $(abspath $(HANDOFF))/psb_port/psb_port.v
 HANDOFF_NETLISTS_dolphin_psb := $(abspath $(HANDOFF))/dolphin_psb/dolphin_psb.v $(HANDOFF_NETLISTS_psb_port)
@@ -96,7 +99,7 @@ define handoff_checks
 $(HANDOFF_WORK)/$(1)/checks.ok: $(HANDOFF_WORK)/$(1)/views.ok $(HANDOFF_WORK)/psb_port/views.ok \
 		$(HANDOFF_CHECK_INPUTS_$(1)) scripts/handoff_lef.tcl scripts/handoff_gds.py scripts/handoff_timing.tcl
 	rm -f $$@ $(HANDOFF)/$(1)/manifest.txt
-	$(call HANDOFF_ENV,$(1),$(2)) FINAL_DEF=$(abspath $(2))/final.def $(HANDOFF_USER_DEF_$(1)) \
+	$(call HANDOFF_ENV,$(1),$(2)) FINAL_DEF=$(abspath $(2))/final.def $(HANDOFF_LEF_ENV_$(1)) \
 		$(PNR) -exit scripts/handoff_lef.tcl > $(HANDOFF_WORK)/$(1)/lef.log 2>&1; \
 		status=$$$$?; grep "^lef " $(HANDOFF_WORK)/$(1)/lef.log || tail -10 $(HANDOFF_WORK)/$(1)/lef.log; exit $$$$status
 	klayout -zz -r scripts/handoff_gds.py -rd gds=$(HANDOFF)/$(1)/$(1).gds -rd design=$(1) \
