@@ -349,3 +349,18 @@ row names another.
      - minor
      - A setup pass on extracted wires ahead of the routed hold repair.
      - ``runs/dolphin_psb_clock_tree.rst``
+   * - C-5
+     - The top signed off at +8.2 ps of setup. Its only paths under +100 ps
+       were the link inputs into the partitions, whose hold cells left 40 to
+       50 ps of hold at FF that the checks did not need.
+     - minor
+     - An ECO stage on the routed database removes or downsizes those cells
+       while hold at FF stays above 20 ps; top setup +72.9 ps at sign-off.
+     - ``runs/dolphin_psb_setup_eco.rst``, ``runs/release_1_0.rst``
+   * - C-6
+     - The top's hand-off LEF had supply pins only at the die edge, none on
+       M9 where the bumps land.
+     - minor
+     - The abstract takes M9 pins on every strap under a bump, and the LEF
+       read-back counts them against the bump file.
+     - ``make handoff`` (``doc/integration.rst``)

@@ -127,8 +127,10 @@ The aims
        cells on the routed layout was not tried
 
 The register skew aim is met. The aims on flat skew, hold buffers and setup
-are not met after six attempts, and stay listed in the README with these
-figures. The worst setup path is now
+were not met after six attempts. The setup aim was met later on this clock
+by trimming those hold cells in an ECO stage on the routed layout (+72.9 ps
+at sign-off, ``dolphin_psb_setup_eco.rst``). Flat skew and hold buffers stay
+listed in the README with these figures. The worst setup path is now
 ``link*_rx_class[1]`` into its partition; ``scan_in[40]``, the worst path
 before, enters at the mouth of the channel below its partition.
 
