@@ -322,7 +322,7 @@ Cells
 -----
 
 Layout figures: instances by kind (``make cells``, ``cell_breakdown.rst``),
-from the layout of ``make_signoff_closure.rst``.
+from the released layout (``release_1_0.rst``).
 
 ==================  ==============  ===========  ===========
 Kind                psb_port, each  dolphin_psb  whole block
@@ -333,12 +333,12 @@ clock gates         137             16           1,112
 clock-tree buffers  836             739          7,427
 repeaters           1,905           37,590       52,830
 port buffers        1,988           6,417        22,321
-hold buffers        6,935           13,866       69,346
+hold buffers        6,935           13,837       69,317
 taps and endcaps    3,919           21,207       52,559
-decaps and fillers  57,709          310,043      771,715
+decaps and fillers  57,709          310,066      771,738
 SRAMs               10              0            80
 partitions          0               8            8
-total               97,867          413,523      1,196,459
+total               97,867          413,517      1,196,453
 ==================  ==============  ===========  ===========
 
 The specification's figure of about 218,000 cells counts logic, flops and clock

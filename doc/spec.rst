@@ -646,7 +646,11 @@ repair at the top may use the kit's delay cells (HB1xp67 to HB4xp67). Most of
 the remaining hold buffers sit on the ports into the partitions: their input
 delay is counted from a top register's clock, and the derates act on the
 whole of both clock paths (about 880 and 500 ps at SS), which asks for about
-25 ps of delay on every such port at FF.
+25 ps of delay on every such port at FF. Hold repair gave some link inputs
+twice that, which setup could not spare. After routing, an ECO stage
+(``flow/dolphin_psb/eco.tcl``) removes or downsizes hold cells on every path
+under +75 ps at SS while its hold at FF stays above 20 ps
+(``runs/dolphin_psb_setup_eco.rst``).
 
 Every pin of both levels' trees, registers' clock pins included, is held to a
 clock transition of 60 ps at every corner (``set_max_transition -clock_path``
@@ -676,14 +680,14 @@ clock gates         137             16           1,112
 clock-tree buffers  836             739          7,427
 repeaters           1,905           37,590       52,830
 port buffers        1,988           6,417        22,321
-hold buffers        6,935           13,866       69,346
+hold buffers        6,935           13,837       69,317
 taps and endcaps    3,919           21,207       52,559
-decaps and fillers  57,709          310,043      771,715
+decaps and fillers  57,709          310,066      771,738
 ==================  ==============  ===========  ===========
 
 Logic, flops and clock gates come to 220,173, the figure that the
 specification's 218,000 estimates. With the trees, repeaters and buffers there
-are 372,097 placed cells, and taps, endcaps and fill come on top.
+are 372,068 placed cells, and taps, endcaps and fill come on top.
 
 Top power grid
 ~~~~~~~~~~~~~~

@@ -1,11 +1,13 @@
 Placed cells by kind, both levels
 =================================
 
-``make cells`` on the final databases of the signed-off layouts, those of the
-designed top clock (``dolphin_psb_clock_tree.rst``) that
-``make_signoff_closure.rst`` signs off. The first table of this record, from
-the layouts of ``make_signoff_clean.rst``, had 27,860 hold buffers, 631
-clock-tree buffers and 37,147 repeaters at the top. It reads each level's
+``make cells`` on the final databases of the released layouts
+(``release_1_0.rst``): the designed top clock (``dolphin_psb_clock_tree.rst``)
+with the setup ECO (``dolphin_psb_setup_eco.rst``), which took 29 hold
+buffers out of the top. Before the ECO, the top had 13,866 hold buffers, and
+the first table of this record, from the layouts of
+``make_signoff_clean.rst``, had 27,860 hold buffers, 631 clock-tree buffers
+and 37,147 repeaters at the top. It reads each level's
 ``final.odb`` and sorts every instance into exactly one kind by its master and
 by the name that the flow gave it. The whole block is eight partitions plus the
 top. The table is ``block.rst`` as the run wrote it::
@@ -19,14 +21,14 @@ top. The table is ``block.rst`` as the run wrote it::
     clock-tree buffers                   836                739        7,427
     repeaters                          1,905             37,590       52,830
     port buffers                       1,988              6,417       22,321
-    hold buffers                       6,935             13,866       69,346
+    hold buffers                       6,935             13,837       69,317
     taps                                 889              4,745       11,857
     endcaps                            3,030             16,462       40,702
-    decaps                            36,361            250,183      541,071
-    fillers                           21,348             59,860      230,644
+    decaps                            36,361            250,199      541,087
+    fillers                           21,348             59,867      230,651
     SRAMs                                 10                  0           80
     partitions                             0                  8            8
-    total                             97,867            413,523    1,196,459
+    total                             97,867            413,517    1,196,453
     ==================  ====================  =================  ===========
 
 The specification's "about 218,000 placed cells" is eight partitions of about
@@ -37,10 +39,11 @@ against 220,094 synthesized over both levels (``all_levels_cells`` of the
 sign-off). The clock trees, repeaters, port and hold buffers, taps, endcaps,
 fill and decaps come from layout and lie outside that figure. The targets
 check's placed cells are every standard cell of the layout without taps,
-endcaps, fill and decaps: 372,097 here (385,485 on the stock clock tree).
+endcaps, fill and decaps: 372,068 here (372,097 before the ECO, 385,485 on
+the stock clock tree).
 
 Most of the top's own cells are there for the crossbar's long wires and for
-hold: 37,590 repeaters and 13,866 hold buffers against 23,653 cells of logic,
+hold: 37,590 repeaters and 13,837 hold buffers against 23,653 cells of logic,
 flops and gates. In the partition, hold buffers are 6,935 of 36,229 standard
 cells.
 

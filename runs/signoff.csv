@@ -13,7 +13,7 @@ dolphin_psb,hold_slack_ns,0.0119
 dolphin_psb,max_delays_ns,11.25
 dolphin_psb,period_ns,1.25
 dolphin_psb,power_mw,423.73
-dolphin_psb,setup_slack_ns,0.008163
+dolphin_psb,setup_slack_ns,0.072936
 dolphin_psb,synth_cells,23600
 dolphin_psb,timed_endpoints,47668
 dolphin_psb,wire_length_um,3.22463e+06
