@@ -13,8 +13,9 @@ specification".
 Every measured figure below names the run record in ``runs/`` that made it.
 The figures that follow the top's layout (clock insertion and skew, the places
 of the scan ports and the cell counts) stand only in the tables headed
-"layout figures". The top's clock tree and scan port placement are being
-reworked, so those tables will be replaced from the next signed-off layout.
+"layout figures". They are those of the layout of release 1.0
+(``release_1_0.rst``), whose clock tree and scan ports are unchanged from
+``make_signoff_closure.rst``.
 
 Supply and bumps
 ----------------
@@ -61,7 +62,7 @@ north  M3     64     scan ports (layout figures below)
 south  M3     80     scan ports (layout figures below)
 =====  =====  =====  ================================================================
 
-Layout figures: scan ports, from the layout of ``make_signoff_closure.rst``.
+Layout figures: scan ports, from the layout of ``release_1_0.rst``.
 A partition's ``clk`` chains leave at the end of the spine or at the mouth of
 the channel next to their pins, whichever is nearer along the wires; its
 ``ring_clk`` chain (chain 7 of each partition) sits level with its pins on the
@@ -92,7 +93,7 @@ while either reset is asserted.
 
 Layout figures: clock insertion from the pin to the registers, flat through
 the partitions, from the targets check on the layout of
-``make_signoff_closure.rst``, and the spread of the top's own registers from
+``release_1_0.rst``, and the spread of the top's own registers from
 the flow's final report (``dolphin_psb_clock_tree.rst``). The port budgets
 count from a top register near the middle of that spread. TT was not
 measured.
@@ -240,7 +241,7 @@ synchronizers, holds ``rx_ready``, ``tx_valid`` and ``tx_active`` low so that
 the link layer sees no transfer, and keeps every port closed. It must stay low
 in functional operation. The scan flush on the final netlists passes 72 of 72
 chains, and flat timing in the shift mode gives setup +514.7 ps and hold
-+12.1 ps at FF (``make_signoff_closure.rst``).
++12.1 ps at FF (``release_1_0.rst``).
 
 Memory BIST
 -----------
@@ -287,14 +288,14 @@ The drops of the two levels add, so the specification's 3% at 1.25 times peak
 =====================================  ================  ==============================
 Figure                                 Value             Run
 =====================================  ================  ==============================
-power, one partition                   45.35 mW          ``make_signoff_closure.rst``
-of it, the partition's ten SRAMs       35.72 mW          ``make_signoff_closure.rst``
-power, whole block                     423.73 mW         ``make_signoff_closure.rst``
+power, one partition                   45.35 mW          ``release_1_0.rst``
+of it, the partition's ten SRAMs       35.72 mW          ``release_1_0.rst``
+power, whole block                     423.73 mW         ``release_1_0.rst``
 of it, the top's own cells             60.93 mW          ``make_signoff_closure.rst``
-drop, partition, 1 x                   VDD 0.39%,        ``make_signoff_closure.rst``
+drop, partition, 1 x                   VDD 0.39%,        ``release_1_0.rst``
                                        VSS 0.37%
                                        (limit 0.5%)
-drop, top from the bumps, 1 x          VDD 1.50%,        ``make_signoff_closure.rst``
+drop, top from the bumps, 1 x          VDD 1.50%,        ``release_1_0.rst``
                                        VSS 1.51%
                                        (limit 1.9%)
 drop, both levels added, 1 x           VDD 1.89%,        sum of the two rows above

@@ -11,7 +11,7 @@ sign-off's ``record`` check.
 
 Pictures: ``psb_port_final.png`` and ``dolphin_psb_final.png`` show the
 routed layouts that the last whole sign-off of each level read
-(``make_signoff_closure.rst``; the partition's picture is of its layout in
+(``release_1_0.rst``; the partition's picture is of its layout in
 ``psb_port_tracker_grid.rst``, whose placement and cells are unchanged). They
 are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
 (top) as
@@ -41,6 +41,7 @@ whole sign-off, PASS        sign-off        +105.0    0       +10.8   0         
 tracker grid 0.12 straps    sign-off        +98.5     0       +10.7   0         0      5,579     ``psb_port_tracker_grid.rst``
 make signoff, clean clone   sign-off        +98.5     0       +10.7   0         0      5,579     ``make_signoff_clean.rst``
 make signoff, new clock     sign-off        +98.0     0       +10.7   0         0      5,579     ``make_signoff_closure.rst``
+release 1.0, --release      sign-off        +98.0     0       +10.7   0         0      5,579     ``release_1_0.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb
@@ -62,8 +63,14 @@ designed clock tree         global route    +20.0     0       +10.1   486 [2]_  
 designed clock tree         routed          +2.9      0       +12.0   --        0      --        ``dolphin_psb_clock_tree.rst``
 attempt 5 of the clock      sign-off [3]_   +18.5     0       +12.0   --        --     --        ``dolphin_psb_clock_tree.rst``
 make signoff, new clock     sign-off        +8.2      0       +11.9   --        0      9,631     ``make_signoff_closure.rst``
+setup ECO                   routed          +73.5     0       +12.1   --        0      --        ``dolphin_psb_setup_eco.rst``
+setup ECO                   sign-off [4]_   +72.9     0       +11.9   --        --     --        ``dolphin_psb_setup_eco.rst``
+release 1.0, --release      sign-off        +72.9     0       +11.9   --        0      9,629     ``release_1_0.rst``
+two more drc draws          sign-off [5]_   --        --      --      --        0      --        ``dolphin_psb_drc_draws.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 .. [2] gcells over capacity after the global-route repairs (1,416 on the stock
    tree); detailed routing closed with no marker.
 .. [3] ``--only slack,electrical,clocks``.
+.. [4] ``--only timing``.
+.. [5] ``--only drc --seed 2`` and ``--seed 3``.
