@@ -8,6 +8,12 @@ synth = "build/dolphin_psb/synth/synth.v"
 def = "build/dolphin_psb/final.def"
 gds = "build/dolphin_psb/final.gds"
 
+# Power from the sustained phase of the workload run alone: the bench prints the window's
+# start and end, and the 1.9 us of setup and ramp before it would dilute the activity
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dolphin_psb.sdc"]
