@@ -4,6 +4,7 @@ set libs $platform/lib/NLDM
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build $::env(BUILD_DIR)
 set macros {fakeram_256x64 fakeram7_256x34 fakeram7_64x28}
+source [file join [file dirname [info script]] cuts.tcl]
 
 # Partition signals route on M2 to M6 (the top owns M7 and up), clocks on M4 to M6
 set signal_layers M2-M6
@@ -46,6 +47,7 @@ proc load_stage {name} {
     } else {
         read_db $build/$name.odb
     }
+    set_cut_resistance
     read_sdc $root/constraints/$::env(DESIGN).sdc
     source $::platform/setRC.tcl
     if {$name ne "netlist"} {
@@ -56,6 +58,31 @@ proc load_stage {name} {
     # a scan flop back into one; instantiated clock gates stay as they are
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ* SDF*_R SDF*_SL *DFF*_R *DFF*_SL}
 }
+
+# Hold repair margins in ps
+# The top's is the worst amount by which the flow's routed hold at FF read above sign-off's on the
+# same layout, over the endpoints that the repair leaves near its margin (under 25 ps in the flow),
+# in both modes (runs/hold_margin.rst): 2.7 ps away from the partitions' pins, where it reached
+# 10.3 ps and the top adds the rest (flow/dolphin_psb/views.tcl). Longer paths read up to 64 ps
+# above sign-off (the ring), but hold far more slack than any margin.
+# The partition read at most 2.4 ps above sign-off, but its boundary paths keep 9 ps: with less on
+# its outputs the views' clock-to-output shortens, and the top spent 3,500 more hold buffers on its
+# side of the same pins. The flow sets no margin on the paths to output ports alone, and 9 ps
+# against 3 ps on the partition's other paths cost 83 hold buffers a copy.
+set hold_margin [dict get {psb_port 9.0 dolphin_psb 3.0} $::env(DESIGN)]
+
+# The constraints' hold uncertainty, in ps; one figure serves every clock
+proc clock_hold_uncertainty {} {
+    set source [open $::root/constraints/$::env(DESIGN).sdc]
+    set found [regexp -line {^set_clock_uncertainty -hold ([\d.]+) \[all_clocks\]$} [read $source] -> value]
+    close $source
+    if {!$found} { error "hold: no set_clock_uncertainty -hold on all clocks in the constraints" }
+    return $value
+}
+
+# Hold repair may use the kit's delay cells, which the platform bars with the other *xp* cells: one
+# HB1 gives about 14 ps at FF, where buffers took three or four
+proc free_delay_cells {} { unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}] }
 
 proc save_stage {name} {
     global build

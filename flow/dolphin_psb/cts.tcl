@@ -5,10 +5,6 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 load_stage 5_place
 
-# Hold repair at the top may use the kit's delay cells. A port into a partition needs about 25 ps
-# more at FF, for the derates on the top's part of the clock path, and one HB cell gives that
-# where buffers took three or four.
-proc free_delay_cells {} { unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}] }
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -333,7 +329,8 @@ repair_timing -setup -setup_margin 50
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 free_delay_cells
-repair_timing -hold -hold_margin 10
+boundary_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -15,11 +15,13 @@ read_spef $build/8_route.spef
 # latency to the top's registers and the capture only the tree to the partition's clk pin, each
 # derated over its whole length, so these are the top's only paths under +60 ps at SS. Hold repair
 # left some with 40 to 50 ps to spare at FF: each path sheds its slowest hold cells until its setup
-# reaches the aim, while its hold slack at FF stays above the floor. The aim keeps 15 ps over the
-# +60 ps that the top is to show at sign-off, and the floor 10 ps over the hold repair's margin,
-# since sign-off read these paths' hold about 5 ps below the flow.
-set setup_aim 75.0
-set hold_floor 20.0
+# reaches the aim, while its hold slack at FF stays above the floor. Sign-off reads these paths'
+# setup up to 20 ps below the flow, as it takes a later arrival at the input delay's reference
+# register, so the aim keeps 35 ps over the +60 ps that the top is to show at sign-off. The floor
+# is the hold repair's margin, with the partition pins' uncertainty set, which covers what sign-off
+# reads below the flow here and flat timing.
+set setup_aim 95.0
+set hold_floor $hold_margin
 
 # Delay of each delay cell on a path, in ps, from its input pin to its output pin: the hold cells,
 # and the port buffers that hold repair sized to delay cells
@@ -53,6 +55,7 @@ proc hold_slack {pin} {
 }
 
 set_case_analysis 0 [get_ports scan_en]
+boundary_hold_margin
 set removed {}
 set rows {}
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 200 \
@@ -129,6 +132,7 @@ write_spef $build/9_eco.spef
 read_spef $build/9_eco.spef
 global_route -start_incremental
 set resized {}
+set resized_pins {}
 set rows {}
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 200 \
         -endpoint_path_count 1 -slack_max $setup_aim] {
@@ -147,6 +151,7 @@ foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count
                 break
             }
             lappend resized $name
+            lappend resized_pins [get_full_name $pin]
             incr steps
         }
     }
@@ -155,11 +160,46 @@ foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count
 }
 puts [join $rows "\n"]
 
+# Third pass on the paths whose delay cells were resized: the hold cells still on them go where
+# hold allows, each costing its delay at FF, so that the port keeps only its own buffer. Each is
+# kept 3 ps over the floor, since its wire goes with it.
+set rows {}
+set shed {}
+foreach pin [lsort -unique $resized_pins] {
+    set path_end [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -corner ff] 0]
+    set hold [expr {[$path_end slack] * 1e12}]
+    set cost 0.0
+    set taken {}
+    foreach {name delay} [lsort -stride 2 -index 1 -real [hold_cell_delays $path_end]] {
+        if {![string match hold* $name] || $hold - $cost - $delay < $hold_floor + 3.0} continue
+        set cost [expr {$cost + $delay}]
+        lappend taken $name
+    }
+    lappend rows [format "%-36s hold %5.1f ps: %d hold cells out, hold -%.1f" $pin $hold [llength $taken] $cost]
+    lappend shed {*}$taken
+}
+puts [join $rows "\n"]
+if {[llength $shed] > 0} {
+    set joined {}
+    foreach name $shed {
+        foreach term [[[ord::get_db_block] findInst $name] getITerms] {
+            if {[$term isInputSignal]} { lappend joined [[$term getNet] getName] }
+        }
+    }
+    remove_buffers {*}$shed
+    foreach name [lsort -unique $joined] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+puts "hold cells removed behind resized cells: [llength $shed]"
+
 # The resized cells keep their places where they fit; their nets are routed again
 set resized [lsort -unique $resized]
 if {[llength $resized] > 0} {
     detailed_placement
     foreach name $resized {
+        if {$name in $shed} continue
         foreach term [[[ord::get_db_block] findInst $name] getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && [$term getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -169,7 +209,7 @@ if {[llength $resized] > 0} {
     }
 }
 global_route -end_incremental
-if {[llength $resized] > 0} {
+if {[llength $resized] + [llength $shed] > 0} {
     detailed_route -output_drc $markers -bottom_routing_layer M2 -top_routing_layer M7 \
         -droute_time_limit 3600 -verbose 1
 }
@@ -181,7 +221,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_eco.spef
 read_spef $build/9_eco.spef
 set count [expr {[file exists $markers] ? [count_matches $markers {violation type}] : 0}]
-report_back_end 9_eco [list "router markers" $count "hold cells removed" [llength $removed] \
+report_back_end 9_eco [list "router markers" $count "hold cells removed" [expr {[llength $removed] + [llength $shed]}] \
     "delay cells resized" [llength $resized]]
 report_partition_clocks 9_eco
 

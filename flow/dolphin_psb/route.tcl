@@ -7,11 +7,6 @@ set ::clock_tree_built 1
 # Setup is repaired in the functional mode, hold with scan_en free for the shift paths
 set ::env(SIGNOFF_MODE) func
 
-# Hold repair at the top may use the kit's delay cells. A port into a partition needs about 25 ps
-# more at FF, for the derates on the top's part of the clock path, and one HB cell gives that
-# where buffers took three or four.
-proc free_delay_cells {} { unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}] }
-
 # Top signals on M2 to M7; M8 and M9 carry power alone
 set top_signal_layers M2-M7
 set top_clock_layers M4-M7
@@ -62,7 +57,8 @@ switch $::env(STEP) {
         estimate_parasitics -global_routing
         global_route -start_incremental
         free_delay_cells
-        repair_timing -hold -hold_margin 10
+        boundary_hold_margin
+        repair_timing -hold -hold_margin $hold_margin
         detailed_placement
         global_route -end_incremental
         check_placement
@@ -102,7 +98,8 @@ switch $::env(STEP) {
         repair_timing -setup -setup_margin 15
         unset_case_analysis [get_ports scan_en]
         free_delay_cells
-        repair_timing -hold -hold_margin 10
+        boundary_hold_margin
+        repair_timing -hold -hold_margin $hold_margin
 
         # Hold in the scan shift mode too, where rst_n, ring_rst_n and mbist_start are clocked
         # inputs with hold checks into their synchronizers. The functional mode's exceptions on
@@ -112,7 +109,8 @@ switch $::env(STEP) {
         read_sdc $root/constraints/$::env(DESIGN)_shift.sdc
         set_propagated_clock [all_clocks]
         free_delay_cells
-        repair_timing -hold -hold_margin 10
+        boundary_hold_margin
+        repair_timing -hold -hold_margin $hold_margin
 
         # The repair leaves the input of mbist_start's synchronizer at about +1 ps, under its
         # margin, and sign-off reads it 2 ps worse; a buffer of its own at the flop gives it room

@@ -1,6 +1,7 @@
 # psb_port clock tree, timing repair after the tree, detailed placement
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 load_stage 5_place
 set block [ord::get_db_block]
 
@@ -129,6 +130,9 @@ foreach inst [$block getInsts] {
     incr count
 }
 puts "cts: $count clock gates given a buffer"
+
+# Scan chains by leaf
+restitch_chains
 detailed_placement
 
 # Port buffers
@@ -175,10 +179,10 @@ read_sdc $root/constraints/$::env(DESIGN).sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup at SS, then hold at FF with a margin for flat timing with the top, where hold inside the
-# partition reads a few ps worse than alone
+# Setup at SS, then hold at FF with the kit's delay cells and the margin of flow/common.tcl
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+free_delay_cells
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -24,7 +24,8 @@ switch $::env(STEP) {
         global_route -start_incremental
         repair_design
         repair_timing -setup
-        repair_timing -hold -hold_margin 10
+        free_delay_cells
+        repair_timing -hold -hold_margin $hold_margin
         detailed_placement
         global_route -end_incremental
         check_placement
@@ -53,7 +54,8 @@ switch $::env(STEP) {
         write_spef $build/8_route.spef
         read_spef $build/8_route.spef
         global_route -start_incremental
-        repair_timing -hold -hold_margin 10
+        free_delay_cells
+        repair_timing -hold -hold_margin $hold_margin
         detailed_placement
         global_route -end_incremental
         detailed_route -output_drc $markers -bottom_routing_layer M2 -top_routing_layer M6 \

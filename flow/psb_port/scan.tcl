@@ -143,3 +143,138 @@ proc stitch_scan_chains {} {
     stitch $block 7 [serpentine $ring 2 1]
     puts "scan: chain 7 on ring_clk, [llength $ring] flops"
 }
+
+# Middle of a list of instances
+proc inst_middle {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set x [expr {$x + [center $inst x]}]
+        set y [expr {$y + [center $inst y]}]
+    }
+    set count [expr {max(1, [llength $insts])}]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Scan chains by leaf
+# Once the tree stands, each chain is stitched again leaf by leaf, so that a shift path joins two
+# leaves only where the chain steps from one leaf's flops to the next. A chain runs out from its
+# scan_in along one half of its band and back to its scan_out along the other.
+proc halves {flops} {
+    set leaves {}
+    foreach inst $flops {
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set groups [lmap {net members} $leaves { list $members {*}[inst_middle $members] }]
+    set by_y [lsort -real -index 2 $groups]
+    set half [expr {[llength $by_y] / 2}]
+    set low [lrange $by_y 0 [expr {$half - 1}]]
+    set high [lrange $by_y $half end]
+    return [list $low $high]
+}
+
+proc restitch {block chain flops} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] eq "A" && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+            set net [[[$term getInst] findITerm Y] getNet]
+        }
+    }
+    foreach inst $flops {
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    foreach term [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set pin [[$term getInst] findITerm A]
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+}
+
+# Groups in order along x (east first when the ports are on the east edge), flops within a group
+# the same way
+proc run_along {groups east_first} {
+    set sort [expr {$east_first ? "-decreasing" : "-increasing"}]
+    set order {}
+    foreach group [lsort -real $sort -index 1 $groups] {
+        set by_x [lsort -integer $sort -index 1 [lmap inst [lindex $group 0] { list $inst [center $inst x] }]]
+        lappend order {*}[lmap item $by_x { lindex $item 0 }]
+    }
+    return $order
+}
+
+proc restitch_chains {} {
+    set block [ord::get_db_block]
+    set core {}
+    set ring {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        switch [clock_source [$inst findITerm CLK]] {
+            clk { lappend core $inst }
+            ring_clk { lappend ring $inst }
+            default { error "scan: no clock port found behind [$inst getName]" }
+        }
+    }
+
+    # Seven bands of leaves from the south, of about equal flop count
+    set leaves {}
+    foreach inst $core {
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set groups [lsort -real -index 2 [lmap {net members} $leaves { list $members {*}[inst_middle $members] }]]
+    set bands {}
+    set band {}
+    set sum 0
+    set cut 1
+    foreach group $groups {
+        lappend band $group
+        incr sum [llength [lindex $group 0]]
+        if {$sum >= $cut * [llength $core] / 7 && $cut < 7} {
+            lappend bands $band
+            set band {}
+            incr cut
+        }
+    }
+    lappend bands $band
+
+    set chain 0
+    foreach band $bands {
+        set half [expr {[llength $band] / 2}]
+        set out [lrange $band 0 [expr {$half - 1}]]
+        set back [lrange $band $half end]
+        set order [concat [run_along $out 1] [run_along $back 0]]
+        restitch $block $chain $order
+        puts "scan: chain $chain on clk, [llength $order] flops in [llength $band] leaves"
+        incr chain
+    }
+
+    # The ring chain's ports are on the west edge, scan_in below scan_out
+    lassign [halves $ring] low high
+    set in_y [[[$block findBTerm "scan_in\[7\]"] getBBox] yMin]
+    set out_y [[[$block findBTerm "scan_out\[7\]"] getBBox] yMin]
+    if {$in_y > $out_y} { lassign [list $high $low] low high }
+    set order [concat [run_along $low 0] [run_along $high 1]]
+    restitch $block 7 $order
+    puts "scan: chain 7 on ring_clk, [llength $order] flops"
+
+    # Buffers left driving nothing once their shift path went
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set found 1
+        }
+    }
+    puts "scan: $removed buffers removed with their shift paths"
+}

@@ -31,6 +31,8 @@ foreach macro $macros {
     read_liberty $libs/$macro.lib
 }
 read_db $build/final.odb
+source $root/flow/cuts.tcl
+set_cut_resistance
 
 # Constraints without the input drivers: the model would count the driving cell into every arc,
 # and the top has its own drivers
