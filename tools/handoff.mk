@@ -21,10 +21,10 @@ HANDOFF_FILES_dolphin_psb := $(addprefix dolphin_psb,.gds .lef .v .spef _SS.lib 
 
 HANDOFF_PORT_INPUTS := $(PORT)/final.odb $(PORT)/final.gds \
 	$(addprefix $(PORT)/views/psb_port,.lef .v _SS.lib _TT.lib _FF.lib _SS.spef) \
-	flow/common.tcl scripts/handoff_sdc.tcl constraints/psb_port.sdc constraints/psb_port_shift.sdc
+	flow/common.tcl flow/cuts.tcl scripts/handoff_sdc.tcl constraints/psb_port.sdc constraints/psb_port_shift.sdc
 HANDOFF_TOP_INPUTS := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.gds \
 	$(addprefix $(TOP_PORT_VIEWS)/psb_port,.lef _SS.lib _TT.lib _FF.lib) \
-	flow/common.tcl flow/dolphin_psb/views.tcl flow/dolphin_psb/handoff.tcl scripts/handoff_sdc.tcl \
+	flow/common.tcl flow/cuts.tcl flow/dolphin_psb/views.tcl flow/dolphin_psb/handoff.tcl scripts/handoff_sdc.tcl \
 	flow/dolphin_psb/bump_grid.tcl flow/dolphin_psb/bumps.toml \
 	constraints/dolphin_psb.sdc constraints/dolphin_psb_shift.sdc
 

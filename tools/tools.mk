@@ -21,14 +21,14 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220
 SRAMS := fakeram_256x64 fakeram7_256x34 fakeram7_64x28
 SRAM_MODELS := $(foreach macro,$(SRAMS),sim/$(macro).sv)
 
-PORT_FLOOR := flow/common.tcl flow/psb_port/floorplan.tcl flow/psb_port/macros.tcl \
+PORT_FLOOR := flow/common.tcl flow/cuts.tcl flow/psb_port/floorplan.tcl flow/psb_port/macros.tcl \
 	flow/psb_port/pins.tcl flow/psb_port/scan.tcl constraints/psb_port.sdc
-PORT_PDN := flow/common.tcl flow/psb_port/pdn.tcl constraints/psb_port.sdc
-PORT_PLACE := flow/common.tcl flow/psb_port/place.tcl flow/psb_port/scan.tcl constraints/psb_port.sdc
-PORT_CTS := flow/common.tcl flow/psb_port/cts.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
-PORT_ROUTE := flow/common.tcl flow/psb_port/route.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
-PORT_FINISH := flow/common.tcl flow/psb_port/finish.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
-PORT_VIEWS := flow/psb_port/views.tcl constraints/psb_port.sdc
+PORT_PDN := flow/common.tcl flow/cuts.tcl flow/psb_port/pdn.tcl constraints/psb_port.sdc
+PORT_PLACE := flow/common.tcl flow/cuts.tcl flow/psb_port/place.tcl flow/psb_port/scan.tcl constraints/psb_port.sdc
+PORT_CTS := flow/common.tcl flow/cuts.tcl flow/psb_port/cts.tcl flow/psb_port/scan.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
+PORT_ROUTE := flow/common.tcl flow/cuts.tcl flow/psb_port/route.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
+PORT_FINISH := flow/common.tcl flow/cuts.tcl flow/psb_port/finish.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
+PORT_VIEWS := flow/psb_port/views.tcl flow/cuts.tcl constraints/psb_port.sdc
 PORT_VIEW_FILES := $(addprefix $(PORT)/views/psb_port,.lef .v .sdc \
 	$(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
 
@@ -62,7 +62,7 @@ $(eval $(call signature,$(PORT)/sig/route,$(PORT)/7_global_route.odb $(PORT_ROUT
 $(eval $(call signature,$(PORT)/sig/finish,$(PORT)/8_route.odb $(PORT_FINISH)))
 $(eval $(call signature,$(PORT)/sig/gds,$(PORT)/final.def scripts/stream_gds.py))
 $(eval $(call signature,$(PORT)/sig/views,$(PORT)/final.odb $(PORT_VIEWS)))
-$(eval $(call signature,$(PORT)/sig/checks,$(PORT)/4_scan.odb flow/common.tcl flow/psb_port/checks.tcl))
+$(eval $(call signature,$(PORT)/sig/checks,$(PORT)/4_scan.odb flow/common.tcl flow/cuts.tcl flow/psb_port/checks.tcl))
 
 # Synthesis
 $(PORT)/synth/synth.v: $(PORT)/sig/synth

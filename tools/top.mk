@@ -12,18 +12,18 @@ TOP_ENV = BUILD_DIR=$(abspath $(TOP)) DESIGN=dolphin_psb THREADS=$(TOP_THREADS) 
 	PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) LAYOUT_HOOK=$(abspath tools/top_hook.tcl)
 TOP_VIEWS := $(addprefix $(TOP_PORT_VIEWS)/,psb_port.lef psb_port_SS.lib psb_port_FF.lib)
 
-TOP_FLOOR := flow/common.tcl flow/dolphin_psb/floorplan.tcl flow/dolphin_psb/partitions.tcl \
+TOP_FLOOR := flow/common.tcl flow/cuts.tcl flow/dolphin_psb/floorplan.tcl flow/dolphin_psb/partitions.tcl \
 	flow/dolphin_psb/pins.tcl flow/dolphin_psb/views.tcl flow/psb_port/scan.tcl \
 	constraints/dolphin_psb.sdc $(TOP_VIEWS)
-TOP_PDN := flow/common.tcl flow/dolphin_psb/pdn.tcl flow/dolphin_psb/bump_grid.tcl \
+TOP_PDN := flow/common.tcl flow/cuts.tcl flow/dolphin_psb/pdn.tcl flow/dolphin_psb/bump_grid.tcl \
 	flow/dolphin_psb/views.tcl constraints/dolphin_psb.sdc
 # Every stage that times the design reads the partitions' timing views, so their content is in
 # each stage's signature: a partition laid out again reruns the top from placement on, even where
 # its abstract, and so the top's floorplan, came out the same
-TOP_PLACE := flow/common.tcl flow/dolphin_psb/place.tcl flow/dolphin_psb/views.tcl \
+TOP_PLACE := flow/common.tcl flow/cuts.tcl flow/dolphin_psb/place.tcl flow/dolphin_psb/views.tcl \
 	flow/dolphin_psb/scan.tcl flow/psb_port/scan.tcl constraints/dolphin_psb.sdc tools/top_hook.tcl \
 	$(TOP_VIEWS)
-TOP_BACK := flow/common.tcl flow/dolphin_psb/views.tcl flow/dolphin_psb/report.tcl \
+TOP_BACK := flow/common.tcl flow/cuts.tcl flow/dolphin_psb/views.tcl flow/dolphin_psb/report.tcl \
 	flow/psb_port/report.tcl constraints/dolphin_psb.sdc tools/top_hook.tcl $(TOP_VIEWS)
 TOP_CLOCK := flow/dolphin_psb/clock.tcl flow/dolphin_psb/scan.tcl flow/psb_port/scan.tcl $(PORT)/reports/final.txt
 TOP_CTS := $(TOP_BACK) $(TOP_CLOCK) flow/dolphin_psb/cts.tcl
