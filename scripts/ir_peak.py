@@ -231,6 +231,10 @@ def judge(args):
                      f" = {total * 1e3:.2f} mV ({share:.2f}%), at most {args.limit:g}%")
         if share > args.limit:
             misses.append(f"{net} {share:.2f}% over {args.limit:g}%")
+        # The top's own worst can lie away from the partitions, above the sum at their pins
+        anywhere = max(total, results[args.top, net][0])
+        where = "the sum" if anywhere == total else f"the top's own worst, at {results[args.top, net][1]}"
+        lines.append(f"block {net}: worst anywhere {anywhere * 1e3:.2f} mV ({100 * anywhere / supply:.2f}%), {where}")
         for level in (args.partition, args.top):
             if 100 * results[level, net][0] / supply > args.limit:
                 misses.append(f"{level} {net} alone over {args.limit:g}%")

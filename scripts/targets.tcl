@@ -112,8 +112,24 @@ foreach clock [all_clocks] {
         with_output_to_variable text { report_clock_skew -clock $name -corner $corner -setup }
         regexp {([-\d.]+) setup skew} $text -> setup_skew
         row "$name insertion $corner $mode" [format "%.1f to %.1f ps" $early $late] ""
-        row "$name skew $corner $mode" [format "%.1f ps (setup %.1f)" $spread $setup_skew] ""
+        row "$name skew with clock gates $corner $mode" [format "%.1f ps (setup %.1f)" $spread $setup_skew] ""
     }
+}
+
+# Spread over the registers' and SRAMs' clock pins alone, the clock gates left out: the late
+# arrival at SS and the early one at FF, as the layout's reports give them
+foreach clock [all_clocks] {
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    if {![llength $late]} { error "targets: no register clock pin on [get_name $clock]" }
+    row "[get_name $clock] register and SRAM spread $mode" [format "%.1f ps SS, %.1f ps FF (%d pins)" \
+        [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+        [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}] [llength $late]] ""
 }
 
 # Slew at every pin of the clock tree: buffers, gates, muxes and register clock pins. It is judged
