@@ -66,17 +66,22 @@ flow's extraction gives 6.98 fF at the port buffer's output, sign-off's
 Margins
 -------
 
-From these figures, rounded up, the flow now repairs hold with 3 ps at both
-levels (``flow/common.tcl``). The top adds at the partitions' clock pins the
-rest of the 11 ps that sign-off reads below the flow there, and 5 ps for flat
-timing on every path that ends at or leaves a partition pin, as hold
-uncertainty at the capture clock pins (``boundary_hold_margin`` in
-``flow/dolphin_psb/views.tcl``). The ECO stage keeps the link inputs at the
-repair's margin with that uncertainty set, where it kept 20 ps without it.
-The partition keeps 9 ps on the paths from its data inputs, as hold
-uncertainty at the clock pins that they reach (``input_hold_margin``): taken to
-3 ps there, the partition saved 243 hold buffers a copy and the top spent
-over 3,000 on its side of the same pins (``runs/hold_recovery.rst``).
+From these figures, rounded up, the top now repairs hold with 3 ps
+(``flow/common.tcl``). It adds at the partitions' clock pins the rest of the
+11 ps that sign-off reads below the flow there, and 5 ps for flat timing on
+every path that ends at or leaves a partition pin, as hold uncertainty at the
+capture clock pins (``boundary_hold_margin`` in ``flow/dolphin_psb/views.tcl``).
+The ECO stage keeps the link inputs at the repair's margin with that
+uncertainty set, where it kept 20 ps without it.
+
+The partition's own figure would allow 3 ps, but it keeps 9 ps. Its views
+carry the hold that its boundary paths lack into the top, whose repair then
+pads every copy's pin: with 3 ps the partition saved 326 hold buffers a copy
+and the top spent over 3,000 more, and with 9 ps on the paths from its data
+inputs alone, 83 a copy against 3,500 at the top (``runs/hold_recovery.rst``).
+The flow sets no margin on the paths to the output ports alone that served
+(a lower minimum output delay on those paths left the partition's count
+unchanged), so the partition's margin is 9 ps everywhere.
 
 Known misses
 ------------
