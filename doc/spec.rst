@@ -458,9 +458,11 @@ Every flop outside the synchronizers is a scan flop. Chains are stitched by
 location after the first placement, one clock domain each, at most about
 1,000 flops. Each partition has seven chains on ``clk`` and one on
 ``ring_clk``; the top has seven more on ``clk`` and one on ``ring_clk``, 72 in
-all. The top's chains are stitched again by leaf of the clock tree (see "Top
-clock"); its south-half chains hold about 1,050 flops each. Chains may invert,
-because ASAP7's scan flops have only QN.
+all. Both levels' chains are stitched again by leaf once the clock tree
+stands, so that a shift path joins two leaves only where a chain steps from
+one leaf's flops to the next (see "Top clock" and "Hold repair"); the top's
+south-half chains hold about 1,050 flops each. Chains may invert, because
+ASAP7's scan flops have only QN.
 
 Clock gates use the ASAP7 integrated clock gate (``ICGx*``) behind the
 ``psb_clock_gate`` wrapper, with ``scan_en`` on the test enable.
@@ -641,16 +643,40 @@ sinks by query:
 
 The top's scan chains split at the root (north and south halves) and are
 stitched again once the tree stands, leaf by leaf, so that a shift path joins
-two leaves only where a chain steps from one leaf's flops to the next. Hold
-repair at the top may use the kit's delay cells (HB1xp67 to HB4xp67). Most of
-the remaining hold buffers sit on the ports into the partitions: their input
+two leaves only where a chain steps from one leaf's flops to the next. Most of
+the top's hold buffers sit on the ports into the partitions: their input
 delay is counted from a top register's clock, and the derates act on the
 whole of both clock paths (about 880 and 500 ps at SS), which asks for about
 25 ps of delay on every such port at FF. Hold repair gave some link inputs
-twice that, which setup could not spare. After routing, an ECO stage
+more than that, which setup could not spare. After routing, an ECO stage
 (``flow/dolphin_psb/eco.tcl``) removes or downsizes hold cells on every path
-under +75 ps at SS while its hold at FF stays above 20 ps
-(``runs/dolphin_psb_setup_eco.rst``).
+under +95 ps at SS while its hold at FF stays above the repair's margin, and
+then takes out the hold cells left behind the port buffers that it resized
+(``runs/dolphin_psb_setup_eco.rst``, ``runs/hold_recovery.rst``).
+
+Hold repair
+~~~~~~~~~~~
+
+Both levels repair hold at FF after the tree, on the global routes and on the
+extracted wires, with the kit's delay cells (HB1xp67 to HB4xp67; one HB1 gives
+about 14 ps at FF, a BUFx2 11 ps) and with ``scan_en`` free, so that the shift
+paths are repaired with the functional ones. The margins come from a
+comparison of every hold endpoint in the flow's timing with sign-off's on the
+same layout (``runs/hold_margin.rst``):
+
+- The top repairs with 3 ps, the worst amount by which the flow read above
+  sign-off among the endpoints that the repair leaves near its margin, away
+  from the partitions' pins. At those pins sign-off reads up to 10.3 ps below
+  the flow, so the top adds the rest of 11 ps there, and 5 ps on every path
+  that ends at or leaves a partition pin for what flat timing loses inside the
+  partitions, as hold uncertainty at the capture clock pins.
+- The partition repairs with 9 ps. Its own figure would allow 3 ps, but its
+  views carry the hold that its boundary paths lack into the top, whose repair
+  then pads every copy's pin: with 3 ps the top spent over 3,000 more hold
+  buffers than the eight partitions saved.
+
+The flow's extraction sets the cut resistances that sign-off sets
+(``flow/cuts.tcl``), since the technology LEF gives the cuts none.
 
 Every pin of both levels' trees, registers' clock pins included, is held to a
 clock transition of 60 ps at every corner (``set_max_transition -clock_path``
@@ -674,20 +700,20 @@ table is ``make cells`` on the signed-off layouts
 ==================  ==============  ===========  ===========
 Kind                psb_port, each  dolphin_psb  whole block
 ==================  ==============  ===========  ===========
-logic               17,234          17,213       155,085
+logic               17,186          17,180       154,668
 flops               7,194           6,424        63,976
 clock gates         137             16           1,112
-clock-tree buffers  836             739          7,427
-repeaters           1,905           37,590       52,830
-port buffers        1,988           6,417        22,321
-hold buffers        6,935           13,837       69,317
+clock-tree buffers  836             735          7,423
+repeaters           1,896           37,236       52,404
+port buffers        1,988           6,409        22,313
+hold buffers        3,029           12,441       36,673
 taps and endcaps    3,919           21,207       52,559
-decaps and fillers  57,709          310,066      771,738
+decaps and fillers  57,541          310,807      771,135
 ==================  ==============  ===========  ===========
 
-Logic, flops and clock gates come to 220,173, the figure that the
+Logic, flops and clock gates come to 219,756, the figure that the
 specification's 218,000 estimates. With the trees, repeaters and buffers there
-are 372,068 placed cells, and taps, endcaps and fill come on top.
+are 338,569 placed cells, and taps, endcaps and fill come on top.
 
 Top power grid
 ~~~~~~~~~~~~~~

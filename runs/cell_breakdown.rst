@@ -1,16 +1,36 @@
 Placed cells by kind, both levels
 =================================
 
-``make cells`` on the final databases of the released layouts
-(``release_1_0.rst``): the designed top clock (``dolphin_psb_clock_tree.rst``)
-with the setup ECO (``dolphin_psb_setup_eco.rst``), which took 29 hold
-buffers out of the top. Before the ECO, the top had 13,866 hold buffers, and
-the first table of this record, from the layouts of
-``make_signoff_clean.rst``, had 27,860 hold buffers, 631 clock-tree buffers
-and 37,147 repeaters at the top. It reads each level's
-``final.odb`` and sorts every instance into exactly one kind by its master and
-by the name that the flow gave it. The whole block is eight partitions plus the
-top. The table is ``block.rst`` as the run wrote it::
+``make cells`` on the final databases of the layouts of release 1.1
+(``release_1_1.rst``): the partition's scan chains stitched by leaf and both
+levels' hold repair with the kit's delay cells and the margins of
+``hold_margin.rst``. Release 1.0's table, below it, had 69,317 hold buffers
+(6,935 a partition, 13,837 at the top); ``hold_recovery.rst`` gives every
+attempt between them. It reads each level's ``final.odb`` and sorts every
+instance into exactly one kind by its master and by the name that the flow
+gave it. The whole block is eight partitions plus the top. The table is
+``block.rst`` as the run wrote it::
+
+    ==================  ====================  =================  ===========
+    Kind                psb_port (each of 8)  dolphin_psb (own)  whole block
+    ==================  ====================  =================  ===========
+    logic                             17,186             17,180      154,668
+    flops                              7,194              6,424       63,976
+    clock gates                          137                 16        1,112
+    clock-tree buffers                   836                735        7,423
+    repeaters                          1,896             37,236       52,404
+    port buffers                       1,988              6,409       22,313
+    hold buffers                       3,029             12,441       36,673
+    taps                                 889              4,745       11,857
+    endcaps                            3,030             16,462       40,702
+    decaps                            37,459            251,047      550,719
+    fillers                           20,082             59,760      220,416
+    SRAMs                                 10                  0           80
+    partitions                             0                  8            8
+    total                             93,736            412,463    1,162,351
+    ==================  ====================  =================  ===========
+
+Release 1.0 (``release_1_0.rst``)::
 
     ==================  ====================  =================  ===========
     Kind                psb_port (each of 8)  dolphin_psb (own)  whole block
@@ -34,18 +54,18 @@ top. The table is ``block.rst`` as the run wrote it::
 The specification's "about 218,000 placed cells" is eight partitions of about
 25,000 and a top of about 18,000, which it calls 43,000 cells of unique logic,
 all estimated before layout. It therefore counts what synthesis makes: logic,
-flops and clock gates. Here those come to 220,173 (8 x 24,565 + 23,653),
-against 220,094 synthesized over both levels (``all_levels_cells`` of the
-sign-off). The clock trees, repeaters, port and hold buffers, taps, endcaps,
+flops and clock gates. Here those come to 219,756 (8 x 24,517 + 23,620) in
+1.1 and 220,173 in 1.0, against 220,094 synthesized over both levels
+(``all_levels_cells`` of the sign-off). The clock trees, repeaters, port and hold buffers, taps, endcaps,
 fill and decaps come from layout and lie outside that figure. The targets
 check's placed cells are every standard cell of the layout without taps,
-endcaps, fill and decaps: 372,068 here (372,097 before the ECO, 385,485 on
-the stock clock tree).
+endcaps, fill and decaps: 338,569 in 1.1, 372,068 in 1.0 (385,485 on the
+stock clock tree).
 
 Most of the top's own cells are there for the crossbar's long wires and for
-hold: 37,590 repeaters and 13,837 hold buffers against 23,653 cells of logic,
-flops and gates. In the partition, hold buffers are 6,935 of 36,229 standard
-cells.
+hold: 37,236 repeaters and 12,441 hold buffers against 23,620 cells of logic,
+flops and gates. In the partition, hold buffers are 3,029 of 32,266 standard
+cells (6,935 of 36,229 in 1.0).
 
 The check was seen to fail. A copy of the partition's database with one more
 buffer (``spare0``, a name that the flow never gives) stopped the rule::
