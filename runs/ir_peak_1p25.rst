@@ -5,8 +5,12 @@ The specification limits the static drop to 3% on VDD and on VSS at 1.25 times
 the power of the peak workload. The drops of the two levels add, so the check
 takes the top's worst drop at a partition's supply pins, adds the partition's
 own worst drop, and holds that sum to 3% on each net. Each level's worst drop
-on its own is held to 3% too. ``make ir-peak`` runs it, and ``make signoff``
-runs it after the sign-off command.
+on its own is held to 3% too, and the report gives the worst drop anywhere in
+the block beside the sum: where the top's own worst lies away from the
+partitions, it is above the sum. ``make ir-peak`` runs it, and ``make
+signoff`` runs it after the sign-off command. Since release 1.1 the power
+tables come from the bench's sustained window (``power_sustained_window.rst``,
+``release_1_1.rst``).
 
 The power is the sign-off's own instance power table of each level
 (``power/instances.tsv``), which comes from the testbench's workload run on the
