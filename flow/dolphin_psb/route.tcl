@@ -86,12 +86,14 @@ switch $::env(STEP) {
             -droute_time_limit 3600 -verbose 1
 
         # Slew, load and hold again on extracted wires, with scan_en free. A long wire from the
-        # spine to a port read 347 ps of slew here after passing on the global routes.
+        # spine to a port read 347 ps of slew here after passing on the global routes. Slew keeps
+        # a margin of 10%: sign-off read a ring net into u_port6 at 332 ps against its limit of
+        # 320 ps, where the flow read it under the limit.
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $build/8_route.spef
         read_spef $build/8_route.spef
         global_route -start_incremental
-        repair_design
+        repair_design -slew_margin 10
 
         # Setup on extracted wires in the functional mode: the ports into the partitions lose
         # about 35 ps from the global routes, as their clock paths are derated over the whole tree
