@@ -364,3 +364,124 @@ row names another.
      - The abstract takes M9 pins on every strap under a bump, and the LEF
        read-back counts them against the bump file.
      - ``make handoff`` (``doc/integration.rst``)
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (area and power recovery, the clock trees and the
+hold cells that they cost) was read the same way before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - A margin fitted to the difference of the worst slacks (0.6 ps in the
+       partition, 0.2 ps at the top) leaves the top's ports into the
+       partitions below zero at sign-off, which reads them about 5 ps below
+       the flow.
+     - serious
+     - Each level's margin comes from the worst per-endpoint difference, in
+       each mode, over the endpoints that the repair leaves near its margin;
+       the partition pins get the rest of their own, larger difference.
+     - ``runs/hold_margin.rst``; ``--only slack`` at both levels on each
+       attempt (``runs/hold_recovery.rst``)
+   * - R11-2
+     - A flat-timing margin on the partition's boundary paths lowers the hold
+       that its view gives at the pin, so the top's repair takes it back out
+       and flat timing reads below zero on ``link0_rx_class[1]``.
+     - serious
+     - The 5 ps that flat timing loses is added in the top's repair, as hold
+       uncertainty on the paths that end at or leave a partition pin.
+     - the flat timing check on each attempt (``runs/hold_recovery.rst``,
+       ``runs/release_1_1.rst``)
+   * - R11-3
+     - A shorter partition tree returns only 3 to 6 ps of the 25 ps that each
+       top port needs, so a whole-block aim that counts on both levels
+       shrinking has no source.
+     - serious
+     - Aims by level: the partition at most 3,000 with what each source gave,
+       the top at no more than 13,837, the block at most 38,000.
+     - ``make cells``; the attempts' tables (``runs/hold_recovery.rst``,
+       ``runs/psb_port_clock_design.rst``)
+   * - R11-4
+     - Global route misreads the top's hold buffer count (1.8 times fewer),
+       setup (17 to 35 ps) and skew (10 ps either way).
+     - serious
+     - An attempt counts only on its routed, extracted figures.
+     - every row of ``runs/hold_recovery.rst`` and
+       ``runs/psb_port_clock_design.rst`` is routed
+   * - R11-5
+     - A 40 ps skew aim over registers and SRAM pins allows more register skew
+       than 1.0 had, and a shift hop between clusters then loses hold.
+     - minor
+     - Register skew at most 26.1 ps, SRAM pins within 40 ps of the
+       registers, chains stitched within leaf groups.
+     - ``runs/psb_port_clock_design.rst``; ``restitch_chains`` in
+       ``flow/psb_port/scan.tcl``
+
+Changes of release 1.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Change
+     - Covered by
+   * - D11-1
+     - Power was averaged over the whole workload run, 1.9 us of it before the
+       sustained phase that the specification names.
+     - minor
+     - Both levels' ``[power]`` take the window between the bench's
+       ``workload_start_ns`` and ``workload_end_ns``.
+     - ``runs/power_sustained_window.rst``
+   * - D11-2
+     - The partition's scan chains were stitched by location before the
+       tree, so shift hops joined far branches and 3,625 hold cells a copy
+       sat on ``SI``.
+     - minor
+     - The chains are stitched again leaf by leaf after the tree.
+     - ``make scan-psb_port``; ``runs/hold_recovery.rst``
+   * - D11-3
+     - The partition repaired hold with buffers alone.
+     - minor
+     - The kit's HB delay cells in both levels' repair.
+     - ``runs/hold_recovery.rst``
+   * - D11-4
+     - The flow's extraction left the vias out, since the technology LEF gives
+       the cuts no resistance.
+     - minor
+     - ``flow/cuts.tcl`` sets the platform's cut resistances, as sign-off
+       does.
+     - ``runs/hold_margin.rst``
+   * - D11-5
+     - Sign-off read the link inputs' setup up to 20 ps below the flow, where
+       its input delays hang on a later reference register.
+     - minor
+     - The ECO's setup aim is 95 ps; it also removes the hold cells left
+       behind the port buffers that it resized.
+     - ``runs/hold_recovery.rst``, ``runs/release_1_1.rst``
+   * - D11-6
+     - The partition's clock was not designed from its floorplan.
+     - minor
+     - Three designed trees were routed; none met the latency or skew aim,
+       and the stock tree stays.
+     - ``runs/psb_port_clock_design.rst``
+   * - D11-7
+     - The release run read two pins of a ring net into ``u_port6`` at
+       332 ps of slew at SS, over their 320 ps limit, which the flow had read
+       under it.
+     - serious
+     - The top's routing stage repairs slew on the extracted wires with a
+       10% margin.
+     - ``runs/release_1_1.rst`` (``--only electrical,slack``; the top's
+       release run is still to be repeated)

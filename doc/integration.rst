@@ -13,9 +13,9 @@ specification".
 Every measured figure below names the run record in ``runs/`` that made it.
 The figures that follow the top's layout (clock insertion and skew, the places
 of the scan ports and the cell counts) stand only in the tables headed
-"layout figures". They are those of the layout of release 1.0
-(``release_1_0.rst``), whose clock tree and scan ports are unchanged from
-``make_signoff_closure.rst``.
+"layout figures". They are those of the layout of release 1.1
+(``release_1_1.rst``), whose clock trees and scan ports are those of release
+1.0 (``release_1_0.rst``).
 
 Supply and bumps
 ----------------
@@ -62,7 +62,7 @@ north  M3     64     scan ports (layout figures below)
 south  M3     80     scan ports (layout figures below)
 =====  =====  =====  ================================================================
 
-Layout figures: scan ports, from the layout of ``release_1_0.rst``.
+Layout figures: scan ports, from the layout of ``release_1_1.rst``.
 A partition's ``clk`` chains leave at the end of the spine or at the mouth of
 the channel next to their pins, whichever is nearer along the wires; its
 ``ring_clk`` chain (chain 7 of each partition) sits level with its pins on the
@@ -91,24 +91,38 @@ across it, so the two may come from unrelated sources. Each drives its own
 tree from the pin through the top into every partition. Both clocks must run
 while either reset is asserted.
 
-Layout figures: clock insertion from the pin to the registers, flat through
-the partitions, from the targets check on the layout of
-``release_1_0.rst``, and the spread of the top's own registers from
-the flow's final report (``dolphin_psb_clock_tree.rst``). The port budgets
-count from a top register near the middle of that spread. TT was not
+Layout figures: clock insertion from the pin to every clock pin, flat through
+the partitions, and the spread over the registers' and SRAMs' clock pins
+alone, from the targets check on the layout of ``release_1_1.rst``, and the
+spread of the top's own registers from the flow's final report. The port
+budgets count from a top register near the middle of that spread. TT was not
 measured.
 
-========  ======  ===============  ========  ======================
-Clock     Corner  Insertion (ps)   Skew      Top's registers (ps)
-========  ======  ===============  ========  ======================
-clk       SS      697.4 to 871.2   173.8 ps  800.6 to 830.3
-clk       FF      441.0 to 554.5   113.5 ps  441.0 to 461.4
-ring_clk  SS      615.3 to 1040.6  425.3 ps  720.7 to 1040.6
-ring_clk  FF      393.8 to 668.4   274.6 ps  407.0 to 590.0
-========  ======  ===============  ========  ======================
+========  ======  ===============  ==========  ============  ======================
+Clock     Corner  Insertion (ps)   Span, all   Registers     Top's registers (ps)
+                                   clock pins  and SRAMs
+========  ======  ===============  ==========  ============  ======================
+clk       SS      690.8 to 871.5   180.8 ps    83.9 ps       787.6 to 837.2
+clk       FF      431.7 to 554.4   122.7 ps    55.4 ps       431.7 to 465.3
+ring_clk  SS      638.6 to 902.3   263.7 ps    178.3 ps      727.5 to 902.3
+ring_clk  FF      409.6 to 578.0   168.5 ps    100.0 ps      413.8 to 509.6
+========  ======  ===============  ==========  ============  ======================
 
-The partitions' own trees span 95.5 ps at SS (their clock gates at 273 ps,
-their far SRAMs at 369 ps after the pin), which sets most of the flat skew of
+Sign-off's clocks check gives the mean arrival at the registers at every
+corner, TT included (``release_1_1.rst``):
+
+===========  ========  ===========  ===========  ===========
+Level        Clock     SS (ps)      TT (ps)      FF (ps)
+===========  ========  ===========  ===========  ===========
+psb_port     clk       306.0        227.4        182.6
+psb_port     ring_clk  105.3        77.8         61.9
+dolphin_psb  clk       768.6        589.6        487.2
+dolphin_psb  ring_clk  808.8        628.8        525.4
+===========  ========  ===========  ===========  ===========
+
+The partitions' own trees span 97.7 ps at SS over all their clock pins (their
+clock gates at about 274 ps, their far SRAMs at 372 ps after the pin) and
+57.8 ps over the registers and SRAMs, which sets most of the flat spread of
 ``clk``. The ``ring_clk`` spread comes from the top's ring registers, which
 the ring's trees clock late; the ring's period is 10 ns.
 
@@ -240,8 +254,8 @@ and ``ring_clk`` both run at 100 MHz. ``test_mode`` bypasses the reset
 synchronizers, holds ``rx_ready``, ``tx_valid`` and ``tx_active`` low so that
 the link layer sees no transfer, and keeps every port closed. It must stay low
 in functional operation. The scan flush on the final netlists passes 72 of 72
-chains, and flat timing in the shift mode gives setup +514.7 ps and hold
-+12.1 ps at FF (``release_1_0.rst``).
+chains, and flat timing in the shift mode gives setup +512.1 ps and hold
++11.6 ps at FF (``release_1_1.rst``).
 
 Memory BIST
 -----------
@@ -278,35 +292,39 @@ A new start clears DONE, FAIL and REFUSED. While a test runs, ``rx_ready`` and
 Power and IR drop
 -----------------
 
-Power is the sign-off's figure at the typical corner for the testbench's
-sustained workload, all eight ports writing and reading every cycle with the
-crossbar toggling. The static drop is given as a share of the 0.70 V supply.
-The drops of the two levels add, so the specification's 3% at 1.25 times peak
-(2.4% at the workload itself) is shared out as 0.5% to each partition and
-1.9% to the top.
+Power is the sign-off's figure at the typical corner over the testbench's
+sustained window (1918.2 to 4418.2 ns of the workload run), all eight ports
+writing and reading every cycle with the crossbar toggling. The static drop is
+given as a share of the 0.70 V supply. The drops of the two levels add, so the
+specification's 3% at 1.25 times peak (2.4% at the workload itself) is shared
+out as 0.5% to each partition and 1.9% to the top.
 
 =====================================  ================  ==============================
 Figure                                 Value             Run
 =====================================  ================  ==============================
-power, one partition                   45.35 mW          ``release_1_0.rst``
-of it, the partition's ten SRAMs       35.72 mW          ``release_1_0.rst``
-power, whole block                     423.73 mW         ``release_1_0.rst``
-of it, the top's own cells             60.93 mW          ``make_signoff_closure.rst``
-drop, partition, 1 x                   VDD 0.39%,        ``release_1_0.rst``
+power, one partition                   46.73 mW          ``release_1_1.rst``
+of it, the partition's ten SRAMs       35.88 mW          ``release_1_1.rst``
+power, whole block                     460.55 mW         ``release_1_1.rst``
+of it, the top's own cells             86.68 mW          ``release_1_1.rst``
+drop, partition, 1 x                   VDD 0.40%,        ``release_1_1.rst``
                                        VSS 0.37%
                                        (limit 0.5%)
-drop, top from the bumps, 1 x          VDD 1.50%,        ``release_1_0.rst``
-                                       VSS 1.51%
+drop, top from the bumps, 1 x          VDD 1.55%,        ``release_1_1.rst``
+                                       VSS 1.56%
                                        (limit 1.9%)
-drop, both levels added, 1 x           VDD 1.89%,        sum of the two rows above
-                                       VSS 1.88%
+drop, both levels added, 1 x           VDD 1.95%,        sum of the two rows above
+                                       VSS 1.93%
                                        (limit 2.4%)
-drop, both levels, 1.25 x peak         VDD 0.58%,        ``ir_peak_1p25.rst``
-                                       VSS 0.64%
+drop, both levels, 1.25 x peak         VDD 0.63%,        ``release_1_1.rst``
+                                       VSS 0.68%         (``ir_peak_1p25.rst``)
                                        (limit 3%)
+drop anywhere, 1.25 x peak             VDD 1.08%,        ``release_1_1.rst``
+                                       VSS 1.14%
 =====================================  ================  ==============================
 
-The partition's worst drop is at its tracker SRAM (2.76 mV on VDD).
+The partition's worst drop is at its tracker SRAM (2.77 mV on VDD). At 1.25
+times peak the top's own worst drop, in the crossbar spine, lies above the sum
+at the partitions' pins.
 
 Estimates
 ---------
@@ -323,24 +341,24 @@ Cells
 -----
 
 Layout figures: instances by kind (``make cells``, ``cell_breakdown.rst``),
-from the released layout (``release_1_0.rst``).
+from the released layout (``release_1_1.rst``).
 
 ==================  ==============  ===========  ===========
 Kind                psb_port, each  dolphin_psb  whole block
 ==================  ==============  ===========  ===========
-logic               17,234          17,213       155,085
+logic               17,186          17,180       154,668
 flops               7,194           6,424        63,976
 clock gates         137             16           1,112
-clock-tree buffers  836             739          7,427
-repeaters           1,905           37,590       52,830
-port buffers        1,988           6,417        22,321
-hold buffers        6,935           13,837       69,317
+clock-tree buffers  836             735          7,423
+repeaters           1,896           37,236       52,404
+port buffers        1,988           6,409        22,313
+hold buffers        3,029           12,441       36,673
 taps and endcaps    3,919           21,207       52,559
-decaps and fillers  57,709          310,066      771,738
+decaps and fillers  57,541          310,807      771,135
 SRAMs               10              0            80
 partitions          0               8            8
-total               97,867          413,517      1,196,453
+total               93,736          412,463      1,162,351
 ==================  ==============  ===========  ===========
 
 The specification's figure of about 218,000 cells counts logic, flops and clock
-gates, which come to 220,173 over the whole block.
+gates, which come to 219,756 over the whole block.

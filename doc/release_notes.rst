@@ -1,5 +1,84 @@
-Dolphin-PSB release 1.0
-=======================
+Dolphin-PSB releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's design, RTL (frozen at ``1604d86``), floorplans
+and clock trees with its hold repair fitted to its causes and its power taken
+on the bench's sustained window. In the release run from a clean checkout of
+commit ``337749a`` the partition passed (SIGNOFF PASS, its own-check faults
+caught), and the top failed one check, electrical, on two pins of a ring net
+at 332 ps of slew against 320 ps. The flow now repairs the top's slew with a
+10% margin, which fixed both pins on the rebuilt top; the top's release run is
+still to be repeated (``runs/release_1_1.rst``). Until then release 1.0,
+commit ``4dc5837``, stays the signed-off release, buildable from its commit.
+
+Changes
+~~~~~~~
+
+- Power at both levels is taken over the sustained window that the bench
+  prints (1918.2 to 4418.2 ns), not the whole workload run
+  (``runs/power_sustained_window.rst``).
+- The partition's scan chains are stitched again leaf by leaf once its clock
+  tree stands, and its hold repair uses the kit's delay cells: 6,935 hold
+  buffers a partition became 3,029.
+- Hold margins come from a per-endpoint comparison of the flow's hold with
+  sign-off's (``runs/hold_margin.rst``): 3 ps at the top, with the partition
+  pins' own difference (to 11 ps) and 5 ps for flat timing added on the paths
+  through a partition pin, and 9 ps in the partition, which its boundary paths
+  need so that the top does not pay for them. The flow's extraction now sets
+  the cut resistances that sign-off sets.
+- The top's routing stage repairs slew on the extracted wires with a margin
+  of 10%.
+- The ECO stage aims the link inputs' setup at +95 ps in the flow, since
+  sign-off read them up to 20 ps lower, keeps their hold at the repair's
+  margin, and removes the hold cells left behind the port buffers it resized.
+- ``scripts/targets.tcl`` reports each clock's spread over the registers and
+  SRAM pins beside the span with the clock gates' pins; the IR check at 1.25
+  times reports the worst drop anywhere in the block beside the sum at the
+  partition pins.
+- Three clock trees designed from the partition's floorplan were routed and
+  none adopted (``runs/psb_port_clock_design.rst``).
+- The flat ``clk`` skew aim of at most 100 ps is measured over the registers
+  and SRAM pins: 83.9 ps at SS in 1.1, and 75.8 ps on the 1.0 layouts, which
+  1.0 listed as missed at 173.8 ps, a span that counts the clock gates' pins.
+
+Figures
+~~~~~~~
+
+The table of ``runs/release_1_1.rst`` sets every figure of 1.0 beside 1.1's.
+In short: 36,673 hold buffers in the whole block against 69,317, 338,569
+placed standard cells against 372,068, standard-cell area 5,209.7 um2 a
+partition and 9,330.2 um2 at the top against 5,578.9 and 9,631.0, power on the
+sustained window 46.73 mW a partition and 460.55 mW in all, sign-off setup
++87.0 ps (partition) and +73.4 ps (top), hold +14.3 ps and +10.8 ps.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+- The top is not signed off in 1.1 until its release run is repeated on the
+  layout with the slew margin (above).
+- The partition's clock is the stock tree: three designed trees missed the
+  aims of 230 ps of insertion (best 249.2 ps) and 26.1 ps of register skew
+  (best 40.3 ps), and cost area. The SRAM column and the widest clock gates
+  limit them (``runs/psb_port_clock_design.rst``).
+- The partition holds 3,029 hold buffers, over the 3,000 aimed; the top's
+  fewer than 5,000 stays missed at 12,441.
+- The top's own register skew is 49.5 ps at SS, over the 40 ps aimed and met
+  in 1.0 (29.8 ps).
+- Flat setup through the partitions fell from +75.3 to +56.1 ps, and the
+  partition's sign-off setup from +98.0 to +87.0 ps.
+- ``make hold-compare`` fails in the partition's shift mode: sign-off leaves
+  the 66 registers behind the ingress header's clock gate unclocked there
+  (87.3% of the endpoints match, under the 95% required), so their shift hold
+  is checked by the flow alone (``runs/hold_margin.rst``).
+- The weaknesses of 1.0 below stand, except that power now comes from the
+  sustained window and the ECO now removes the hold cells behind the port
+  buffers it resized.
+
+Release 1.0
+-----------
 
 Release 1.0 is the shared flit buffer of the eight-port CXL 2.0
 memory-pooling switch, in ASAP7 at 800 MHz, as one hard block
@@ -10,7 +89,7 @@ memory-pooling switch, in ASAP7 at 800 MHz, as one hard block
 (``runs/release_1_0.rst``). The RTL is frozen at commit ``1604d86``.
 
 Contents
---------
+~~~~~~~~
 
 ============================  ==========================================================
 Item                          Where
@@ -30,7 +109,7 @@ Run records                   ``runs/``, with ``runs/signoff.csv``
 ============================  ==========================================================
 
 Figures
--------
+~~~~~~~
 
 All figures come from the release run unless the row names another record.
 
@@ -65,7 +144,7 @@ the release run's ``make ir-peak`` (``runs/ir_peak_1p25.rst`` describes the
 check), and the drc draws from ``runs/dolphin_psb_drc_draws.rst``.
 
 Changes since the last signed-off layout
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - An ECO stage on the routed top gives back the hold delay that the link
   inputs into the partitions did not need. Top setup went from +8.2 ps to
@@ -77,7 +156,7 @@ Changes since the last signed-off layout
   (``runs/dolphin_psb_drc_draws.rst``).
 
 Misses and weaknesses
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Aims that the project set itself and did not meet:
 

@@ -11,8 +11,7 @@ sign-off's ``record`` check.
 
 Pictures: ``psb_port_final.png`` and ``dolphin_psb_final.png`` show the
 routed layouts that the last whole sign-off of each level read
-(``release_1_0.rst``; the partition's picture is of its layout in
-``psb_port_tracker_grid.rst``, whose placement and cells are unchanged). They
+(``release_1_1.rst``). They
 are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
 (top) as
 ``build/LEVEL/reports/final.png`` by ``make route-LEVEL``, then cut down with
@@ -42,6 +41,13 @@ tracker grid 0.12 straps    sign-off        +98.5     0       +10.7   0         
 make signoff, clean clone   sign-off        +98.5     0       +10.7   0         0      5,579     ``make_signoff_clean.rst``
 make signoff, new clock     sign-off        +98.0     0       +10.7   0         0      5,579     ``make_signoff_closure.rst``
 release 1.0, --release      sign-off        +98.0     0       +10.7   0         0      5,579     ``release_1_0.rst``
+1.0 on the sustained window sign-off [6]_   --        --      --      --        --     --        ``power_sustained_window.rst``
+designed tree, attempt 3    routed          +57.4     0       +14.0   --        --     11,751    ``psb_port_clock_design.rst``
+delay cells in hold repair  routed          +67.8     0       +12.3   --        --     11,574    ``hold_recovery.rst``
+chains by leaf              sign-off [7]_   +102.7    0       +14.3   --        --     11,405    ``hold_recovery.rst``
+margin 3 ps                 sign-off [7]_   +95.2     0       +9.7    --        --     11,388    ``hold_recovery.rst``
+margin 9 ps, whole --record sign-off        +87.0     0       +14.3   0         0      5,210     ``hold_recovery.rst``
+release 1.1, --release      sign-off        +87.0     0       +14.3   0         0      5,210     ``release_1_1.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb
@@ -67,6 +73,13 @@ setup ECO                   routed          +73.5     0       +12.1   --        
 setup ECO                   sign-off [4]_   +72.9     0       +11.9   --        --     --        ``dolphin_psb_setup_eco.rst``
 release 1.0, --release      sign-off        +72.9     0       +11.9   --        0      9,629     ``release_1_0.rst``
 two more drc draws          sign-off [5]_   --        --      --      --        0      --        ``dolphin_psb_drc_draws.rst``
+margin 10, boundary 5 ps    sign-off [7]_   +73.5     0       +13.5   --        --     --        ``hold_recovery.rst``
+margin 3, pins 8 + 5 ps     sign-off [7]_   +59.7     0       +11.2   --        --     --        ``hold_recovery.rst``
+ECO setup aim 95 ps         sign-off [7]_   +78.3     0       +11.2   --        --     --        ``hold_recovery.rst``
+1.1 layout, --record        sign-off [8]_   +73.4     0       +10.8   --        --     9,330     ``hold_recovery.rst``
+release 1.1, FAIL [10]_     sign-off        +73.4     0       +10.8   --        0      9,330     ``release_1_1.rst``
+slew margin 10% on the top  sign-off [11]_  +73.4     0       +10.8   --        --     --        ``release_1_1.rst``
+drc draws, seeds 1 to 3     sign-off [9]_   --        --      --      --        0      --        ``release_1_1.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 .. [2] gcells over capacity after the global-route repairs (1,416 on the stock
@@ -74,3 +87,9 @@ two more drc draws          sign-off [5]_   --        --      --      --        
 .. [3] ``--only slack,electrical,clocks``.
 .. [4] ``--only timing``.
 .. [5] ``--only drc --seed 2`` and ``--seed 3``.
+.. [6] ``--only power,ir`` on the 1.0 layouts.
+.. [7] ``--only slack``.
+.. [8] ``--only placement,routing,power,slack,constrained,exceptions --record``.
+.. [9] ``--only drc --seed 1``, ``2`` and ``3``, each with its own ``--out``.
+.. [10] electrical: two pins over the slew limit at SS; every other check passed.
+.. [11] ``--only electrical,slack``.

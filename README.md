@@ -16,42 +16,55 @@ The routed top level (`make route-dolphin_psb`): partitions in two columns of
 four, the right column mirrored, the crossbar stages and allocator in the
 spine.
 
-**Status: release 1.0.** Both levels pass the sign-off command's release run
-(`--release`) from a clean checkout of commit 9598816: `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone with an empty build folder rebuilt
-both levels from the frozen RTL to GDS, and gave SIGNOFF PASS at the
-partition (30 checks) and the top (31 checks, lock and record included), with
-the seven own checks planted as faults and caught, then passed the own checks
-at both levels, the IR drop at 1.25 times peak power and the memory BIST on
-the final netlists, in 166 minutes (`runs/release_1_0.rst`). The figures below
-come from that run unless a row names another record; `runs/signoff.csv`
-holds the figures that the release compared. Nothing is pending in
-`signoff/pending`. `doc/release_notes.rst` lists what the release contains.
+**Status: release 1.1, top not yet signed off.** The release run
+(`make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit 337749a with
+an empty build folder) rebuilt both levels from the frozen RTL to GDS and gave
+SIGNOFF PASS at the partition (30 checks, lock, faults and record included),
+but SIGNOFF FAIL at the top on one check: two pins of a ring net into
+`u_port6` read 332 ps of slew at SS against a limit of 320 ps. The flow now
+repairs slew on the top's extracted wires with a 10% margin, which fixed both
+pins on the rebuilt top (`runs/release_1_1.rst`); the top's release run is
+still to be repeated on it. Release 1.0 (commit 4dc5837) stays the signed-off
+release and stays buildable from its commit. The figures below come from the
+1.1 release run unless a row names another record; `runs/signoff.csv` holds
+the figures that it compared. Nothing is pending in `signoff/pending`.
+`doc/release_notes.rst` lists what each release contains.
 
-Closed in this release: the top's clock built from the floorplan, with its
-register skew on `clk` at 29.8 ps against 40 ps aimed
-(`runs/dolphin_psb_clock_tree.rst`); top setup above +60 ps at sign-off
-(+72.9 ps), by an ECO stage that gives back hold delay the link inputs did not
-need (`runs/dolphin_psb_setup_eco.rst`); scan ports at the nearest spine end
-or channel mouth; a clock transition limit in the constraints; the own checks
-as release faults; the hand-off views with the top's supply pins on M9.
+Release 1.1 recovers hold buffers and area without giving back a target or a
+margin: 36,673 hold buffers in the whole block against 69,317 in 1.0 (3,029 a
+partition, 12,441 at the top), 338,569 placed standard cells against 372,068,
+and power taken on the bench's sustained window (`runs/release_1_1.rst`,
+`runs/hold_recovery.rst`). Closed in it: power from the sustained phase of the
+workload; the partition's scan chains stitched by leaf; the kit's delay cells
+in the partition's hold repair; hold margins fitted per endpoint against
+sign-off, with the partition pins' own difference and the flat-timing loss
+added at the top; the hold cells behind resized port buffers removed by the
+ECO stage.
 
 Open and known weaknesses:
 
-- Two aims of the project are not met after six attempts on the top's clock:
-  flat `clk` skew is 173.8 ps at SS against 100 ps (the partition alone spans
-  95.5 ps), and the top holds 13,837 hold buffers against fewer than 5,000
-  (31,700 on the stock tree). Most of them sit on the ports into the
-  partitions, whose clock paths the derates act on from end to end.
-- `ring_clk` spreads over 425 ps flat at SS, mostly the top's few ring
-  registers clocked late; the ring's trees were built with less care.
-- DRC is sampled: three draws of a fifth of the top's windows (about a third
-  of the die in all) and one of the partition's, all clean
-  (`runs/dolphin_psb_drc_draws.rst`).
-- The sign-off counts each SRAM's Liberty power and the specification's
-  figure together, which overstates the partition's power; the own IR check
-  at 1.25 times uses the figure alone (`runs/ir_peak_1p25.rst`). The SRAM
-  views are typical only.
+- The top's release run is to be repeated on the layout with the slew
+  margin; until it passes, release 1.1 is signed off at the partition only.
+- The partition's clock is still the stock tree. Three trees designed from
+  the floorplan were routed and none met the aims of at most 230 ps of
+  insertion and 26.1 ps of register skew (best 249.2 ps and 40.3 ps), each
+  costing area (`runs/psb_port_clock_design.rst`). Its registers sit 313.7 to
+  338.8 ps behind its pin at SS.
+- The partition holds 3,029 hold buffers against at most 3,000 aimed; a
+  smaller margin inside it moved more hold delay to the top than it saved
+  (`runs/hold_recovery.rst`). The top's own aim of fewer than 5,000 hold
+  buffers stays missed (12,441): most sit on the ports into the partitions.
+- The top's own register skew on `clk` is 49.5 ps at SS, over the 40 ps aimed
+  and met in 1.0 (29.8 ps): one row's branches stayed 27 ps apart after the
+  balance on the global routes. Flat `clk` skew over registers and SRAM pins
+  is 83.9 ps at SS (75.8 ps in 1.0, both under the 100 ps aimed; 180.8 ps
+  with the clock gates' pins).
+- Flat setup through the partitions is +56.1 ps (+75.3 ps in 1.0); sign-off
+  setup is +87.0 ps at the partition (+98.0 ps in 1.0) and +73.4 ps at the
+  top.
+- DRC is sampled (`runs/release_1_1.rst`). The sign-off counts each SRAM's
+  Liberty power and the specification's figure together, which overstates the
+  partition's power; the SRAM views are typical only.
 - Five mutants that no test at the ports can catch are argued in the
   specification's verification section.
 
@@ -59,35 +72,35 @@ Open and known weaknesses:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0 | +98.0 ps at sign-off | `runs/release_1_0.rst` |
-| Hold at FF, partition | >= 0 | +10.7 ps at sign-off | `runs/release_1_0.rst` |
-| Core clock, setup at SS, top | 1.25 ns, WNS >= 0; above +60 ps aimed | +72.9 ps at sign-off, aim met (+8.2 ps before the setup ECO, +26.3 ps on the stock tree) | `runs/release_1_0.rst`, `runs/dolphin_psb_setup_eco.rst` |
-| Hold at FF, top | >= 0 | +11.9 ps at sign-off | `runs/release_1_0.rst` |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup +75.3 ps, hold +33.3 ps SS, +12.1 ps FF (functional mode); shift mode setup +514.7 ps, hold +12.1 ps FF | `runs/release_1_0.rst` |
+| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0; above +60 ps aimed | +87.0 ps at sign-off (+98.0 ps in 1.0) | `runs/release_1_1.rst` |
+| Hold at FF, partition | >= 0 | +14.3 ps at sign-off | `runs/release_1_1.rst` |
+| Core clock, setup at SS, top | 1.25 ns, WNS >= 0; above +60 ps aimed | +73.4 ps at sign-off, aim met (+72.9 ps in 1.0) | `runs/release_1_1.rst`, `runs/hold_recovery.rst` |
+| Hold at FF, top | >= 0 | +10.8 ps at sign-off | `runs/release_1_1.rst` |
+| Flat timing across the hierarchy | setup and hold >= 0 | setup +56.1 ps, hold +34.2 ps SS, +11.6 ps FF (functional mode); shift mode setup +512.1 ps, hold +11.6 ps FF | `runs/release_1_1.rst` |
 | Sustained throughput, every port and direction | 25.6 GB/s | 25.6 GB/s (`bench_port_gbps`) | bench `test=workload` |
 | Latency, empty queue | at most 12 cycles | 11 cycles | bench `test=latency` |
-| Bench runs | all pass | 16 of 16 bench items at each level | `runs/release_1_0.rst` |
-| Bench on synthesized and final netlists (gatesim) | every run passes | 24 of 24 at both levels | `runs/release_1_0.rst` |
-| DRC | no class beyond a stock block's | partition passes (47 of 234 windows; four more draws on its layout before the clock transition limit, `runs/psb_port_tracker_grid.rst`); top passes in three draws of 548 of 2,736 windows | `runs/release_1_0.rst`, `runs/dolphin_psb_drc_draws.rst` |
-| Power at the workload | -- | 45.35 mW a partition, 423.73 mW in all | `runs/release_1_0.rst` |
-| Mutants, all modules / control | 85% / 70% | partition 93% / 95% (28 of 30, 19 of 20); top 97% / 95% (29 of 30, 19 of 20) | `runs/release_1_0.rst` |
-| Coverage, lines / branches | 90% / 90% | top 99.6% / 99.4%, partition 99.4% / 99.3% | `runs/release_1_0.rst` |
-| Partition utilization | 52% | 50.8% placed, 54.5% routed | `scripts/check_floorplan.tcl`, `scripts/targets.tcl` |
+| Bench runs | all pass | 16 of 16 bench items at each level | `runs/release_1_1.rst` |
+| Bench on synthesized and final netlists (gatesim) | every run passes | 24 of 24 at both levels | `runs/release_1_1.rst` |
+| DRC | no class beyond a stock block's | passes in the release run's draw at both levels and in three more draws of each (seeds 1 to 3): 47 of the partition's 234 windows a draw (about 81 distinct in the three), 548 of the top's 2,736 (about 897) | `runs/release_1_1.rst` |
+| Power at the workload, sustained window | -- | 46.73 mW a partition, 460.55 mW in all (1.0 layouts on the same window: 47.51 mW a partition) | `runs/release_1_1.rst`, `runs/power_sustained_window.rst` |
+| Mutants, all modules / control | 85% / 70% | partition 93% / 95% (28 of 30, 19 of 20); top 97% / 95% (29 of 30, 19 of 20) | `runs/release_1_1.rst` |
+| Coverage, lines / branches | 90% / 90% | top 99.6% / 99.4%, partition 99.4% / 99.3% | `runs/release_1_1.rst` |
+| Partition utilization | 52% | 52.8% routed | `scripts/targets.tcl` |
 | Top channels | at most 10 um | at most 8.16 um | `scripts/targets.tcl` |
-| SLVT share | at most 32% of cells | 0.5% partition, 4.3% over the whole block (final netlists) | `scripts/targets.tcl` |
-| Clock skew and insertion, partition | no limit set | clk: skew 95.5 ps SS, 59.2 ps FF; insertion 273.2 to 368.8 ps SS. ring_clk: skew 19.5 ps SS, 11.9 ps FF | `runs/release_1_0.rst` (`scripts/targets.tcl`) |
-| Register skew on `clk`, the top's own registers | at most 40 ps at SS aimed | 29.8 ps SS, 20.4 ps FF (67 ps on the stock tree) | `runs/dolphin_psb_clock_tree.rst` |
-| Clock skew and insertion, top (flat, through the partitions) | at most 100 ps at SS aimed for `clk` | clk: skew 173.8 ps SS, 113.5 ps FF, aim missed (the partition alone spans 95.5 ps); insertion 697.4 to 871.2 ps SS. ring_clk: skew 425.3 ps SS, 274.6 ps FF | `runs/release_1_0.rst` (`scripts/targets.tcl`) |
-| Clock-tree slew at every tree pin | at most 60 ps at every corner (`set_max_transition -clock_path`) | worst 52.2 ps SS, 40.1 ps FF (partition, 9,150 pins); 53.2 ps SS, 44.5 ps FF (top, 81,134 pins); none over | `runs/release_1_0.rst` (`scripts/targets.tcl`) |
+| SLVT share | at most 32% of cells | 0.8% partition, 4.6% over the whole block (final netlists) | `scripts/targets.tcl` |
+| Clock skew and insertion, partition | register skew at most 26.1 ps, SRAM pins within 40 ps, insertion at most 230 ps aimed (SS) | clk registers 313.7 to 338.8 ps SS, skew 25.1 ps SS, 12.6 ps FF; latest SRAM 371.5 ps; over registers and SRAM pins 57.8 ps SS, with the clock gates 97.7 ps SS, 60.5 ps FF; insertion aim missed (stock tree). ring_clk: 19.3 ps SS, 11.8 ps FF | `runs/release_1_1.rst` (`scripts/targets.tcl`), `runs/psb_port_clock_design.rst` |
+| Register skew on `clk`, the top's own registers | at most 40 ps at SS aimed | 49.5 ps SS, 33.6 ps FF, aim missed (29.8 ps SS in 1.0) | `runs/release_1_1.rst` |
+| Clock skew and insertion, top (flat, through the partitions) | at most 100 ps at SS aimed for `clk` over registers and SRAM pins | clk: 83.9 ps SS, 55.4 ps FF over registers and SRAM pins, aim met (75.8 ps in 1.0); with the clock gates' pins 180.8 ps SS, 122.7 ps FF; insertion 690.8 to 871.5 ps SS. ring_clk: 178.3 ps SS over registers, 263.7 ps with the gates (425.3 ps in 1.0) | `runs/release_1_1.rst` (`scripts/targets.tcl`) |
+| Clock-tree slew at every tree pin | at most 60 ps at every corner (`set_max_transition -clock_path`) | worst 52.2 ps SS, 40.1 ps FF (partition, 9,150 pins); 53.8 ps SS, 43.3 ps FF (top, 81,126 pins); none over | `runs/release_1_1.rst` (`scripts/targets.tcl`) |
 | Layers | partition to M6, top to M7, M8/M9 power | as set in the flow | `scripts/check_floorplan.tcl` |
-| Cells, partition | 25,000 planned, 50,000 limit | 24,574 synthesized, 36,229 placed | synthesis, `runs/cell_breakdown.rst` |
-| Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 82,236 placed (13,837 hold buffers, 31,700 on the stock tree; fewer than 5,000 aimed, missed) | synthesis, `runs/cell_breakdown.rst`, `runs/dolphin_psb_clock_tree.rst` |
-| Placed cells, whole block | about 218,000 | 220,173 of logic, flops and clock gates, which the figure counts; 372,068 placed with the clock trees, repeaters, port and hold buffers; taps, endcaps and fill on top (table in `doc/spec.rst`, "Placed cells") | `runs/cell_breakdown.rst` |
+| Cells, partition | 25,000 planned, 50,000 limit; at most 3,000 hold buffers aimed | 24,574 synthesized, 32,266 placed (3,029 hold buffers, aim missed; 6,935 in 1.0) | synthesis, `runs/cell_breakdown.rst`, `runs/hold_recovery.rst` |
+| Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 80,441 placed (12,441 hold buffers, 13,837 in 1.0; fewer than 5,000 aimed, missed) | synthesis, `runs/cell_breakdown.rst`, `runs/hold_recovery.rst` |
+| Placed cells, whole block | about 218,000; at most 38,000 hold buffers aimed | 219,756 of logic, flops and clock gates, which the figure counts; 338,569 placed with the clock trees, repeaters, port and hold buffers (372,068 in 1.0), 36,673 of them hold buffers (69,317 in 1.0); taps, endcaps and fill on top (table in `doc/spec.rst`, "Placed cells") | `runs/cell_breakdown.rst` |
 | SRAMs | 80 | 80 (10 a partition) | `scripts/targets.tcl` |
-| Static IR drop, partition | 0.5% at workload power | 0.39% | `runs/release_1_0.rst` |
-| Static IR drop, top | 1.9% at workload power | 1.50% VDD, 1.51% VSS, fed at the bumps | `runs/release_1_0.rst` |
-| Static IR drop at 1.25 times peak power, both levels added | 3% | 0.58% VDD, 0.64% VSS (top's worst at a partition's pins plus the partition's own worst) | `runs/ir_peak_1p25.rst` |
-| Memory BIST on the final netlists | all 80 SRAMs pass, a faulty one found | 80 pass; one stuck bit found at `mbist_fail` and in port 5's status register; a start with traffic queued is refused (typical-only SRAM models) | `runs/mbist_final_netlist.rst` |
+| Static IR drop, partition | 0.5% at workload power | 0.40% VDD, 0.37% VSS | `runs/release_1_1.rst` |
+| Static IR drop, top | 1.9% at workload power | 1.55% VDD, 1.56% VSS, fed at the bumps | `runs/release_1_1.rst` |
+| Static IR drop at 1.25 times peak power, both levels added | 3% | 0.63% VDD, 0.68% VSS (top's worst at a partition's pins plus the partition's own worst); worst anywhere in the block 1.08% VDD, 1.14% VSS, the top's own | `runs/release_1_1.rst`, `runs/ir_peak_1p25.rst` |
+| Memory BIST on the final netlists | all 80 SRAMs pass, a faulty one found | 80 pass; one stuck bit found at `mbist_fail` and in port 5's status register; a start with traffic queued is refused (typical-only SRAM models) | `runs/release_1_1.rst`, `runs/mbist_final_netlist.rst` |
 | Scan shift through every chain | all chains flush | 8 of 8 partition, 72 of 72 top | `scripts/scan_flush.py` |
 | Control outputs known after reset (four states) | none unknown | 14 of 14 partition, 38 of 38 top | `scripts/reset_bench.py` |
 
@@ -138,6 +151,6 @@ report, a review or a failing test, given in its commit message.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and what covers each
-- `doc/release_notes.rst`: what release 1.0 contains, its figures and its
-  listed misses
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain, their figures
+  and their listed misses
 - `runs/`: run records and their table
