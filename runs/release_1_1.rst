@@ -66,9 +66,20 @@ figures of the release run::
     PASS  slack        45 of 45 items passed, 294 s
     figures: period_ns=1.25 setup_slack_ns=0.07335 hold_slack_ns=0.01077
 
-The top's release run has not been repeated on the fixed layout, so release
-1.1 is not signed off at the top, and release 1.0 stays the signed-off
-release.
+The top's release run was then started again in the same clone, brought to
+commit ``a4b07dd`` (the slew margin and this release's records): ``make
+route-dolphin_psb gds-dolphin_psb`` rebuilt the top from its global route on,
+with the partition's layout and release run unchanged, and then::
+
+    IR_POWER=build/signoff signoff run signoff/dolphin_psb.toml -j 4 --release
+
+Beside it, the top's own checks on the rebuilt layout passed (scan flush of 72
+chains, reset from X, flat timing in both modes, targets). When this record
+was written the run had passed 25 checks, electrical (13 of 13 items) and
+slack among them, with none failed; drc (84 of 548 windows done), mutants,
+faults, record and the checks that wait on them were still running, and its
+verdict is not recorded here. Release 1.1 is therefore not signed off at the
+top, and release 1.0 stays the signed-off release.
 
 Before it, the figures that moved were recorded in runs of their own, which
 ``--release`` refuses: the partition's by a whole run with ``--record``
@@ -195,8 +206,9 @@ of the sign-off. The rest of each die was not checked.
 Not run
 -------
 
-- The top's release run on the layout with the slew margin; only
-  ``--only electrical,slack`` ran on it.
+- The end of the top's release run on the layout with the slew margin (drc,
+  mutants, faults, record); the IR drop at 1.25 times and the memory BIST were
+  not run again on that layout.
 - Sign-off on any of the three designed partition trees.
 - TT clock insertion by ``scripts/targets.tcl``; sign-off's mean arrivals at
   TT are in ``doc/integration.rst``.
