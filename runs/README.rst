@@ -41,13 +41,14 @@ tracker grid 0.12 straps    sign-off        +98.5     0       +10.7   0         
 make signoff, clean clone   sign-off        +98.5     0       +10.7   0         0      5,579     ``make_signoff_clean.rst``
 make signoff, new clock     sign-off        +98.0     0       +10.7   0         0      5,579     ``make_signoff_closure.rst``
 release 1.0, --release      sign-off        +98.0     0       +10.7   0         0      5,579     ``release_1_0.rst``
-1.0 on the sustained window sign-off [6]_   --        --      --      --        --     --        ``power_sustained_window.rst``
+1.0, sustained window       sign-off [6]_   --        --      --      --        --     --        ``power_sustained_window.rst``
 designed tree, attempt 3    routed          +57.4     0       +14.0   --        --     11,751    ``psb_port_clock_design.rst``
 delay cells in hold repair  routed          +67.8     0       +12.3   --        --     11,574    ``hold_recovery.rst``
 chains by leaf              sign-off [7]_   +102.7    0       +14.3   --        --     11,405    ``hold_recovery.rst``
 margin 3 ps                 sign-off [7]_   +95.2     0       +9.7    --        --     11,388    ``hold_recovery.rst``
-margin 9 ps, whole --record sign-off        +87.0     0       +14.3   0         0      5,210     ``hold_recovery.rst``
+margin 9 ps, --record       sign-off        +87.0     0       +14.3   0         0      5,210     ``hold_recovery.rst``
 release 1.1, --release      sign-off        +87.0     0       +14.3   0         0      5,210     ``release_1_1.rst``
+designed tree 3, rebuilt    routed          +74.6     0       +13.2   5         0      11,668    ``psb_port_clock_design.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb

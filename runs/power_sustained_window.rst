@@ -23,22 +23,22 @@ Figures
 
 Power in mW at TT; the top's own row leaves the partitions out (see below).
 
-=========================  ===========  =========  ==========  =============  =====  ========  =======
-Run                        power_mw     clock      sequential  combinational  macro  leakage   IR VDD /
-                                                                                               VSS
-=========================  ===========  =========  ==========  =============  =====  ========  =======
-psb_port, whole run (1.0)  45.35        2.09       3.52        4.01           35.72  1.32      0.39 /
-                                                                                               0.37%
-psb_port, window           47.51        2.35       4.14        5.14           35.88  1.32      0.40 /
-                                                                                               0.37%
-dolphin_psb own, whole     60.93        4.75       7.93        48.24          --     0.22      --
+=========================  ===========  =========  ==========  =============  ======  ========  =======
+Run                        power_mw     clock      sequential  combinational  macro   leakage   IR VDD /
+                                                                                                VSS
+=========================  ===========  =========  ==========  =============  ======  ========  =======
+psb_port, whole run (1.0)  45.35        2.09       3.52        4.01           35.72   1.32      0.39 /
+                                                                                                0.37%
+psb_port, window           47.51        2.35       4.14        5.14           35.88   1.32      0.40 /
+                                                                                                0.37%
+dolphin_psb own, whole     60.93        4.75       7.93        48.24          --      0.22      --
 run (1.0)
-dolphin_psb own, window    87.84        6.00       11.04       70.80          --     0.21      --
-whole block, whole run     423.73       --         --          --             362.80 --        1.50 /
-(1.0)                                                                                          1.51%
-whole block, window        467.9        --         --          --             380.1  --        --
+dolphin_psb own, window    87.84        6.00       11.04       70.80          --      0.21      --
+whole block, whole run     423.73       --         --          --             362.80  --        1.50 /
+(1.0)                                                                                           1.51%
+whole block, window        467.9        --         --          --             380.1   --        --
 (sum)
-=========================  ===========  =========  ==========  =============  =====  ========  =======
+=========================  ===========  =========  ==========  =============  ======  ========  =======
 
 The sustained window raises the partition's power by 4.8% and the top's own
 by 44%, most of it in the crossbar's data paths, which carry traffic in every

@@ -19,6 +19,12 @@ switch $::env(STEP) {
         file delete $congestion
         global_route -congestion_report_file $congestion
 
+        # The designed clk tree (CLOCK_TREE=designed) is balanced again on the global routes
+        if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "designed"} {
+            source [file join [file dirname [info script]] designed_clock.tcl]
+            balance_on_global_routes
+        }
+
         # Repair on the global routes, then route what the repair changed
         estimate_parasitics -global_routing
         global_route -start_incremental
