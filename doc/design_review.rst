@@ -474,7 +474,8 @@ Changes of release 1.1
      - The partition's clock was not designed from its floorplan.
      - minor
      - Three designed trees were routed; none met the latency or skew aim,
-       and the stock tree stays.
+       and the stock tree stays. The third is kept as an opt-in variant of
+       the flow (``make route-psb_port-designed``).
      - ``runs/psb_port_clock_design.rst``
    * - D11-7
      - The release run read two pins of a ring net into ``u_port6`` at
@@ -483,5 +484,4 @@ Changes of release 1.1
      - serious
      - The top's routing stage repairs slew on the extracted wires with a
        10% margin.
-     - ``runs/release_1_1.rst`` (``--only electrical,slack``; the top's
-       release run is still to be repeated)
+     - ``runs/release_1_1.rst`` (the release run of ``2e9188a``)

@@ -6,13 +6,13 @@ Release 1.1
 
 Release 1.1 is release 1.0's design, RTL (frozen at ``1604d86``), floorplans
 and clock trees with its hold repair fitted to its causes and its power taken
-on the bench's sustained window. In the release run from a clean checkout of
-commit ``337749a`` the partition passed (SIGNOFF PASS, its own-check faults
-caught), and the top failed one check, electrical, on two pins of a ring net
-at 332 ps of slew against 320 ps. The flow now repairs the top's slew with a
-10% margin, which fixed both pins on the rebuilt top; the top's release run is
-still to be repeated (``runs/release_1_1.rst``). Until then release 1.0,
-commit ``4dc5837``, stays the signed-off release, buildable from its commit.
+on the bench's sustained window. Its release run from a clean checkout of
+commit ``2e9188a`` gave SIGNOFF PASS at both levels, with the own checks, the
+IR drop at 1.25 times peak power and the memory BIST passing, in 129.7
+minutes (``runs/release_1_1.rst``). The first release run, of ``337749a``,
+had failed the top's electrical check on two pins of a ring net at 332 ps of
+slew against 320 ps, which the top's routing now repairs with a 10% margin.
+Release 1.0 is commit ``4dc5837`` and stays buildable from it.
 
 Changes
 ~~~~~~~
@@ -57,11 +57,11 @@ sustained window 46.73 mW a partition and 460.55 mW in all, sign-off setup
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
 
-- The top is not signed off in 1.1 until its release run is repeated on the
-  layout with the slew margin (above).
 - The partition's clock is the stock tree: three designed trees missed the
   aims of 230 ps of insertion (best 249.2 ps) and 26.1 ps of register skew
-  (best 40.3 ps), and cost area. The SRAM column and the widest clock gates
+  (best 39.9 ps), and cost area. The third, rebuilt from the stock placement
+  as an opt-in variant (``make route-psb_port-designed``), breaks the 60 ps
+  clock slew limit. The SRAM column and the widest clock gates
   limit them (``runs/psb_port_clock_design.rst``).
 - The partition holds 3,029 hold buffers, over the 3,000 aimed; the top's
   fewer than 5,000 stays missed at 12,441.

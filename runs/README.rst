@@ -80,6 +80,8 @@ ECO setup aim 95 ps         sign-off [7]_   +78.3     0       +11.2   --        
 1.1 layout, --record        sign-off [8]_   +73.4     0       +10.8   --        --     9,330     ``hold_recovery.rst``
 release 1.1, FAIL [10]_     sign-off        +73.4     0       +10.8   --        0      9,330     ``release_1_1.rst``
 slew margin 10% on the top  sign-off [11]_  +73.4     0       +10.8   --        --     --        ``release_1_1.rst``
+release 1.1, 8dae4d2 [12]_  sign-off        +73.4     0       +10.8   --        0      9,330     ``release_1_1.rst``
+release 1.1, 2e9188a, PASS  sign-off        +73.4     0       +10.8   --        0      9,330     ``release_1_1.rst``
 drc draws, seeds 1 to 3     sign-off [9]_   --        --      --      --        0      --        ``release_1_1.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
@@ -94,3 +96,5 @@ drc draws, seeds 1 to 3     sign-off [9]_   --        --      --      --        
 .. [9] ``--only drc --seed 1``, ``2`` and ``3``, each with its own ``--out``.
 .. [10] electrical: two pins over the slew limit at SS; every other check passed.
 .. [11] ``--only electrical,slack``.
+.. [12] faults: the disk filled, and the project could not be copied; every
+   other check passed.

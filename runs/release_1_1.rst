@@ -1,5 +1,5 @@
-Release 1.1: sign-off from a clean checkout (top open)
-======================================================
+Release 1.1: sign-off from a clean checkout
+===========================================
 
 Release 1.1 keeps release 1.0's RTL (frozen at ``1604d86``), floorplans and
 clock trees, and changes how the layout repairs hold and how power is taken:
@@ -15,38 +15,34 @@ and ``psb_port_clock_design.rst``.
 The release run
 ---------------
 
-Commit 337749a was cloned fresh into a folder beside the project, so that the
-lock check compares it with the locked limits and bench, with its build
-folder an empty cache folder, and the release target ran::
+Each release run cloned a commit fresh into a folder beside the project, so
+that the lock check compares it with the locked limits and bench, with its
+build folder an empty cache folder, and ran the release target::
 
     make signoff SIGNOFF_ARGS=--release
 
-The partition passed; the top failed one check::
+The target lays out both levels from the frozen RTL, runs each level's
+sign-off with ``--release``, then the own checks of both levels (scan flush of
+8 and 72 chains, reset from X, flat timing in both modes, targets), the IR
+drop at 1.25 times peak power and the memory BIST on the final netlists.
+
+=========  ===================  ===========================  ===============  =========
+Commit     Partition            Top                          Own checks, IR,  Wall time
+                                                             BIST
+=========  ===================  ===========================  ===============  =========
+337749a    SIGNOFF PASS (30)    SIGNOFF FAIL: electrical     pass             161.6 min
+8dae4d2    SIGNOFF PASS (30)    SIGNOFF FAIL: faults, disk   failed, disk     128.2 min
+                                full                         full
+2e9188a    SIGNOFF PASS (30)    SIGNOFF PASS (31)            pass             129.7 min
+=========  ===================  ===========================  ===============  =========
+
+The first run, of ``337749a``, failed the top's electrical check::
 
     SIGNOFF PASS psb_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF FAIL dolphin_psb (not signed off): 30 passed; failed: electrical; not applicable: frozen, antenna, rebuilt
     FAIL  electrical   11 of 13 items passed, 1094 s
             fail slew/func/SS: 2 pins over; worst u_port6/ring_in_data[15] 0.332 ns (at most 0.3198), rebuffer30305/Y 0.3309 ns (at most 0.32)
             fail slew/shift/SS: 2 pins over; worst u_port6/ring_in_data[15] 0.332 ns (at most 0.3198), rebuffer30305/Y 0.3309 ns (at most 0.32)
-
-Both levels' faults were planted and caught (5 of 5 and 2 of 2), the lock
-check passed, and the record check compared 20 of 20 figures at each level.
-After the sign-off runs, the target ran the own checks of both levels (scan
-flush of 8 and 72 chains, reset from X, flat timing in both modes, targets),
-the IR drop at 1.25 times peak power and the memory BIST on the final
-netlists, and all passed; its list of misses held the top's sign-off alone.
-It took 161.6 minutes, beside three drc draws of the top and CI on other
-cores::
-
-    sum VDD: 2.97 + 1.43 = 4.40 mV (0.63%), at most 3%
-    block VDD: worst anywhere 7.53 mV (1.08%), the top's own worst, at rebuffer67972
-    sum VSS: 3.39 + 1.38 = 4.77 mV (0.68%), at most 3%
-    block VSS: worst anywhere 7.96 mV (1.14%), the top's own worst, at rebuffer79772
-    ir-peak: pass
-    mbist_final: test pass, 0 errors
-    mbist_final: test fault, 0 errors
-    signoff: misses in
-    dolphin_psb: sign-off
 
 One ring net from the spine into ``u_port6`` read 332 ps of slew at SS in
 sign-off against its limit of 320 ps, where the flow's repair on the
@@ -58,28 +54,43 @@ two drivers::
     [INFO RSZ-0034] Found 2 slew violations.
     [INFO RSZ-0039] Resized 2 instances.
 
-On that layout, in the working build, electrical and slack pass with the
-figures of the release run::
+The second run, of ``8dae4d2`` (the slew margin and this release's records),
+passed every sign-off check of both levels up to the top's faults check,
+electrical and drc (548 windows) among them. The faults check could not copy
+the project, since the disk had filled with old build folders, and the own
+checks, the IR check and the BIST after it failed to write their netlists for
+the same reason::
 
-    signoff run signoff/dolphin_psb.toml --only electrical,slack -j 8 --out build/so_fix_elec
-    PASS  electrical   13 of 13 items passed, 293 s
-    PASS  slack        45 of 45 items passed, 294 s
-    figures: period_ns=1.25 setup_slack_ns=0.07335 hold_slack_ns=0.01077
+    ERROR faults       0 of 2 items passed, 0 s
+            error mbist_sram_bit_lost: the project could not be copied: [Errno 28] No space left on device: ...
+    SIGNOFF FAIL dolphin_psb (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, rebuilt
 
-The top's release run was then started again in the same clone, brought to
-commit ``a4b07dd`` (the slew margin and this release's records): ``make
-route-dolphin_psb gds-dolphin_psb`` rebuilt the top from its global route on,
-with the partition's layout and release run unchanged, and then::
+The old build folders were removed and the run repeated from a fresh clone of
+``2e9188a``. Its default flow is that of ``8dae4d2``: the commits between keep
+the designed partition tree as an opt-in variant (``psb_port_clock_design.rst``)
+and move the tree stage's port-buffer block unchanged into a procedure, and
+the partition's sign-off figures of the two runs are identical. Both levels
+passed, and so did every check after them::
 
-    IR_POWER=build/signoff signoff run signoff/dolphin_psb.toml -j 4 --release
-
-Beside it, the top's own checks on the rebuilt layout passed (scan flush of 72
-chains, reset from X, flat timing in both modes, targets). When this record
-was written the run had passed 25 checks, electrical (13 of 13 items) and
-slack among them, with none failed; drc (84 of 548 windows done), mutants,
-faults, record and the checks that wait on them were still running, and its
-verdict is not recorded here. Release 1.1 is therefore not signed off at the
-top, and release 1.0 stays the signed-off release.
+    SIGNOFF PASS psb_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  electrical   13 of 13 items passed, 636 s
+    PASS  slack        45 of 45 items passed, 637 s
+    PASS  mutants      2 of 2 items passed, 3982 s
+    PASS  drc          3 of 3 items passed, 5625 s
+    PASS  faults       2 of 2 items passed, 22 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dolphin_psb: 31 passed; not applicable: frozen, antenna, rebuilt
+    figures: ... cell_area_um2=9330.3 ... power_mw=460.55 ... setup_slack_ns=0.07335 hold_slack_ns=0.01077 ...
+    scan shift psb_port: pass (8 chains, 6 patterns)
+    scan shift dolphin_psb: pass (72 chains, 6 patterns)
+    sum VDD: 2.97 + 1.43 = 4.40 mV (0.63%), at most 3%
+    block VDD: worst anywhere 7.53 mV (1.08%), the top's own worst, at rebuffer67972
+    sum VSS: 3.39 + 1.38 = 4.77 mV (0.68%), at most 3%
+    block VSS: worst anywhere 7.96 mV (1.14%), the top's own worst, at rebuffer79772
+    ir-peak: pass
+    mbist_final: test pass, 0 errors
+    mbist_final: test fault, 0 errors
+    signoff: both levels and the own checks passed
 
 Before it, the figures that moved were recorded in runs of their own, which
 ``--release`` refuses: the partition's by a whole run with ``--record``
@@ -135,7 +146,7 @@ setup at sign-off, partition / top (ps)        +98.0 / +72.9        +87.0 / +73.
 hold at sign-off, partition / top (ps)         +10.7 / +11.9        +14.3 / +10.8
 flat setup / hold at FF, func (ps)             +75.3 / +12.1        +56.1 / +11.6
 flat hold at FF, shift (ps)                    +12.1                +11.6
-sign-off wall time, make signoff --release     166 min              161.6 min
+sign-off wall time, make signoff --release     166 min              129.7 min
 =============================================  ===================  ===================
 
 The hold buffers fell by 32,644, most of them in the partitions, where the
@@ -206,9 +217,6 @@ of the sign-off. The rest of each die was not checked.
 Not run
 -------
 
-- The end of the top's release run on the layout with the slew margin (drc,
-  mutants, faults, record); the IR drop at 1.25 times and the memory BIST were
-  not run again on that layout.
 - Sign-off on any of the three designed partition trees.
 - TT clock insertion by ``scripts/targets.tcl``; sign-off's mean arrivals at
   TT are in ``doc/integration.rst``.

@@ -16,19 +16,23 @@ The routed top level (`make route-dolphin_psb`): partitions in two columns of
 four, the right column mirrored, the crossbar stages and allocator in the
 spine.
 
-**Status: release 1.1, top not yet signed off.** The release run
-(`make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit 337749a with
-an empty build folder) rebuilt both levels from the frozen RTL to GDS and gave
-SIGNOFF PASS at the partition (30 checks, lock, faults and record included),
-but SIGNOFF FAIL at the top on one check: two pins of a ring net into
-`u_port6` read 332 ps of slew at SS against a limit of 320 ps. The flow now
-repairs slew on the top's extracted wires with a 10% margin, which fixed both
-pins on the rebuilt top (`runs/release_1_1.rst`); the top's release run is
-still to be repeated on it. Release 1.0 (commit 4dc5837) stays the signed-off
-release and stays buildable from its commit. The figures below come from the
-1.1 release run unless a row names another record; `runs/signoff.csv` holds
-the figures that it compared. Nothing is pending in `signoff/pending`.
-`doc/release_notes.rst` lists what each release contains.
+**Status: release 1.1.** Both levels are signed off. The release run
+(`make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit 2e9188a
+beside the project, with an empty build folder) rebuilt both levels from the
+frozen RTL to GDS in 129.7 minutes and gave SIGNOFF PASS at the partition
+(30 checks) and at the top (31 checks), with lock, faults and record
+among them at each level, and the own checks, the IR drop at 1.25 times peak
+power and the memory BIST on the final netlists passing
+(`runs/release_1_1.rst`). Two earlier release runs did not pass. The run of
+commit 337749a failed the top's electrical check on two pins of a ring net
+into `u_port6` (332 ps of slew at SS against 320 ps), which the top's routing
+now repairs with a 10% slew margin. The run of commit 8dae4d2 stopped at the
+top's faults check when the disk filled, after every other sign-off check of
+both levels had passed. The figures below come from the release run unless a row
+names another record; `runs/signoff.csv` holds the figures that it compared.
+Nothing is pending in `signoff/pending`. Release 1.0 is commit 4dc5837 and
+stays buildable from it; `doc/release_notes.rst` lists what each release
+contains.
 
 Release 1.1 recovers hold buffers and area without giving back a target or a
 margin: 36,673 hold buffers in the whole block against 69,317 in 1.0 (3,029 a
@@ -43,13 +47,13 @@ ECO stage.
 
 Open and known weaknesses:
 
-- The top's release run is to be repeated on the layout with the slew
-  margin; until it passes, release 1.1 is signed off at the partition only.
 - The partition's clock is still the stock tree. Three trees designed from
   the floorplan were routed and none met the aims of at most 230 ps of
-  insertion and 26.1 ps of register skew (best 249.2 ps and 40.3 ps), each
-  costing area (`runs/psb_port_clock_design.rst`). Its registers sit 313.7 to
-  338.8 ps behind its pin at SS.
+  insertion and 26.1 ps of register skew (best 249.2 ps and 39.9 ps), each
+  costing area (`runs/psb_port_clock_design.rst`). The third is kept as an
+  opt-in variant (`make route-psb_port-designed`); rebuilt from the stock
+  placement it breaks the 60 ps clock slew limit. With the stock tree the
+  registers sit 313.7 to 338.8 ps behind the partition's `clk` pin at SS.
 - The partition holds 3,029 hold buffers against at most 3,000 aimed; a
   smaller margin inside it moved more hold delay to the top than it saved
   (`runs/hold_recovery.rst`). The top's own aim of fewer than 5,000 hold
