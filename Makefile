@@ -8,6 +8,7 @@ include tools/checks.mk
 -include model/model.mk
 include ci.mk
 include signoff.mk
+include eco.mk
 include faults.mk
 -include tools/ir.mk
 -include tools/mbist.mk

@@ -185,7 +185,9 @@ cleared by a core reset.
 =======  ==============  ======  =====  ==========================================================
 Address  Name            Domain  Reset  Fields
 =======  ==============  ======  =====  ==========================================================
-0x00     CTRL            core    0      [0] ENABLE (rw). [1] BIST_START (w1, reads 0)
+0x00     CTRL            core    0      [0] ENABLE (rw). [1] BIST_START (w1, reads 0).
+                                        [2] CONFIG_REFUSED (w1c; set by a refused enable,
+                                        from release 1.2)
 0x01     STATUS          ring    0      [0] CORE_RESET_SEEN (w1c; set while the core is in reset).
                                         [1] CORE_IN_RESET (ro). [2] ENABLED (ro, the core's
                                         ENABLE as seen in the ring domain)
@@ -193,7 +195,9 @@ Address  Name            Domain  Reset  Fields
 0x03     LINES           core    0      [8:0] lines held (ro, 0 to 256)
 0x04     UNMATCHED       core    0      [15:0] completions that matched no tracker entry (w1c
                                         on any write clears all, saturates at 0xFFFF)
-0x05     ID              ring    --     [2:0] port number, [15:8] tracker entries (ro)
+0x05     ID              ring    --     [2:0] port number, [15:8] tracker entries,
+                                        [23:16] REVISION (all ro; REVISION reads 1 from
+                                        release 1.2 and 0 before)
 0x10     POOL_RSV        ring    see    [7:0] REQ, [15:8] RWD, [23:16] NDR, [31:24] DRS:
                                         lines reserved for each class (16 each)
 0x11     POOL_SHARED     ring    192    [8:0] shared lines
@@ -204,8 +208,12 @@ Address  Name            Domain  Reset  Fields
 =======  ==============  ======  =====  ==========================================================
 
 The sum of the reserved lines and the shared lines must not exceed 256, and the
-reserved tracker entries must leave at least one shared entry. The block does
-not check these sums; the results of a larger setting are not defined.
+reserved tracker entries must leave at least one shared entry. Up to release
+1.1 the block does not check these sums, and the results of a larger setting
+are not defined. From release 1.2 the port refuses to open with such a
+setting, as the next section describes. Both limits are inclusive, so the
+reset setting (4 x 16 + 192 = 256 lines, and 8 + 8 = 16 of 32 tracker
+entries) is allowed.
 
 Enabling and disabling a port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,6 +229,27 @@ allocator grants nothing more to it, and lines already queued at this port for
 other ports still leave. ``tx_active`` falls on the 17th ``clk`` edge after the
 edge that takes the write of ENABLE = 0, so it is first low 17 or 18 cycles
 after the last cycle in which ``rx_ready`` was high.
+
+From release 1.2 the write that would set ENABLE from 0 to 1 is refused when
+the four fields of POOL_RSV plus POOL_SHARED exceed 256, or when REQ + RWD of
+TRACK_RSV reach ``TRACKER_ENTRIES`` (32). The check reads the configuration
+registers in the cycle of the write, as the copy would. A refused write leaves
+ENABLE at 0, so STATUS.ENABLED stays 0 and the port stays closed, takes no
+copy (the core keeps its previous one), and sets CONFIG_REFUSED. The write's
+other fields act as they would on an allowed write: BIST_START still starts
+a test, judged on the state before the write. CONFIG_REFUSED is sticky. It is
+cleared by a CTRL write with bit 2 set or by ``rst_n``, and a ring reset alone
+leaves it. A refused write that also sets bit 2 leaves CONFIG_REFUSED set. An
+allowed enable behaves exactly as in release 1.1, during memory BIST too, and
+leaves CONFIG_REFUSED as it was. Writing ENABLE = 1 to an enabled port is not
+checked and still changes nothing.
+
+Examples: with POOL_RSV = 0x1010_1010 and POOL_SHARED = 192 (256 lines) an
+enable is allowed, and with POOL_SHARED = 193 (257 lines) it is refused. With
+TRACK_RSV REQ = 16 and RWD = 15 (31 entries) it is allowed, with 16 + 16 (32)
+it is refused, and so is 63 + 63. A ring reset that lands in the ring cycle of
+an ENABLE write can change the configuration between the check and the copy,
+so the check promises nothing then, as a cut-off access promises nothing.
 
 Reservations hold only for what is taken after an enable. A port that is
 enabled with lines or tracker entries still held under an older configuration

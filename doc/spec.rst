@@ -306,6 +306,26 @@ BIST runs. ``rx_open`` falls in the cycle that ENABLE falls and
 write to UNMATCHED clears it, and a completion counted in the same cycle still
 counts (the counter then reads 1).
 
+*Configuration check (release 1.2).* The core checks the configuration in the
+cycle of the write that would set ENABLE from 0 to 1, on the same
+ring-domain registers that the copy takes, so it falls under the
+configuration's existing crossing entry and maximum delay. The pool sum
+(four 8-bit fields and the 9-bit shared count, 11 bits wide) is compared with
+256 and the tracker sum (two 6-bit fields) with ``TRACKER_ENTRIES``. A refusal
+gates both the ENABLE load and the copy's load, and sets the CONFIG_REFUSED
+flop in the core registers, which reads as CTRL bit 2. The change adds one
+flop, the adders and comparators, and the CTRL read bit.
+
+*Revision (release 1.2).* Each of the eight REVISION bits of ID comes from its
+own wrapper, ``psb_revision_bit``, which holds a tie-high and a tie-low cell
+of the kit and a two-input AND gate. The gate's first input is wired to the
+tie cell of the bit's value, its second input to the ID address decode, and
+its output joins the ring read data. Synthesis keeps the wrapper's cells as
+it keeps the clock gates, so every bit, 0 or 1, has its own gate and its own
+pair of tie nets in the layout. A change of REVISION in metal moves the gate's
+first input from one tie cell of the pair to the other, a change of two short
+wires with no cell added.
+
 Memory BIST
 ~~~~~~~~~~~
 
