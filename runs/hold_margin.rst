@@ -89,9 +89,10 @@ Known misses
 - The partition's shift mode matches 87.3% of the flow's endpoints, under the
   join's 95%, so ``make hold-compare`` fails there. The 2,061 endpoints that
   sign-off does not time are the 66 ingress registers behind
-  ``u_ingress.u_header_gate`` and what they reach: sign-off's copy of the
-  clock gate's Liberty has no ``when`` on its clock arcs, and with ``scan_en``
-  held at 1 and the gate's enable free it leaves them unclocked, where the flow
-  clocks them. Their shift hold is checked by the flow alone.
+  ``u_ingress.u_header_gate`` and what they reach. In shift ``test_mode``
+  holds that gate's enable at 0 while ``scan_en`` opens it, and sign-off's
+  timer takes a clock gate's output for 0 whenever its enable is 0, so it
+  leaves them unclocked, where the flow clocks them
+  (``shift_mode_untimed.rst``). Their shift hold is checked by the flow alone.
 - SS was compared too; hold never binds there (sign-off reads at least 32 ps
   at both levels), and SS differences play no part in the margins.

@@ -71,6 +71,15 @@ Open and known weaknesses:
   partition's power; the SRAM views are typical only.
 - Five mutants that no test at the ports can catch are argued in the
   specification's verification section.
+- In the partition's shift mode, sign-off leaves the 66 registers behind the
+  ingress header's clock gate unclocked, with the 2,061 hold endpoints that
+  they launch. `test_mode` holds that gate's enable at 0 while `scan_en` opens
+  it, and the sign-off's timer takes a gate's output for 0 whenever its enable
+  is 0 and never reads the test pin (case `tests/cases/shift_icg`, record
+  `runs/shift_mode_untimed.rst`). Nothing fails there, so no pending row
+  stands. Their shift hold is checked by the flow's own shift timing (worst
+  +17.2 ps at FF on the 1.1 layout) and by the flat timing check (+13.4 ps),
+  and `make hold-compare` fails its 95% match in that mode (87.3%).
 
 ## Targets and results
 
