@@ -16,6 +16,8 @@ include faults.mk
 -include tools/cells.mk
 -include tools/hold.mk
 -include tools/designed_clock.mk
+-include tools/eco.mk
+-include tools/eco_top.mk
 
 .PHONY: synth-psb_port floorplan-psb_port place-psb_port ci-flow equiv-psb_port \
 	check-floorplan-psb_port early-psb_port early-dolphin_psb early-dolphin_psb-placed sim model

@@ -19,7 +19,8 @@ are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
 nets.
 ``*_place.png`` and ``dolphin_psb_route.png`` are from earlier layouts.
 ``*_ir_peak.png`` are the drop maps of ``ir_peak_1p25.rst``, written by
-``scripts/ir_peak.py`` (``make ir-peak``).
+``scripts/ir_peak.py`` (``make ir-peak``). ``*_spares.png`` show where the
+spare cells of ``spare_cells.rst`` sit, drawn by ``flow/spares_image.tcl``.
 
 psb_port
 --------
@@ -83,6 +84,7 @@ slew margin 10% on the top  sign-off [11]_  +73.4     0       +10.8   --        
 release 1.1, 8dae4d2 [12]_  sign-off        +73.4     0       +10.8   --        0      9,330     ``release_1_1.rst``
 release 1.1, 2e9188a, PASS  sign-off        +73.4     0       +10.8   --        0      9,330     ``release_1_1.rst``
 drc draws, seeds 1 to 3     sign-off [9]_   --        --      --      --        0      --        ``release_1_1.rst``
+release 1.2 spare cells     routed          +56.1     0       +11.6   --        0      --        ``spare_cells.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 .. [2] gcells over capacity after the global-route repairs (1,416 on the stock

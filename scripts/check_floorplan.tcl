@@ -107,7 +107,8 @@ set top [lindex [split $signal_layers -] 1]
 verdict routing_layers [expr {$top eq "M6"}] "signals $signal_layers, clocks $clock_layers"
 
 # Scan: 7 chains on clk and 1 on ring_clk, each from scan_in to scan_out, at most about 1,000
-# flops, one clock domain, no synchronizer flop, and every scan flop in exactly one chain
+# flops, one clock domain, no synchronizer flop, every scan flop in exactly one chain, and no
+# other flop but the synchronizers and the spares
 source [file join $root flow psb_port scan.tcl]
 set limit 1100
 set seen {}
@@ -179,5 +180,24 @@ if {[dict size $seen] != $flops} {
     lappend chain_bad "[expr {$flops - [dict size $seen]}] scan flops in no chain"
 }
 verdict scan_chains [expr {![llength $chain_bad]}] "lengths $lengths (limit $limit) [join [lrange $chain_bad 0 5] {; }]"
+
+# Plain flops stay out of the chains only as synchronizers or as spare cells, which are listed
+# apart; any other is an unscanned flop
+source [file join $root flow spares.tcl]
+set spare_flops 0
+set synchronizers 0
+set unscanned {}
+foreach inst [$block getInsts] {
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[string match $spare_prefix* $name]} {
+        incr spare_flops
+    } elseif {[regexp {\.u_[a-z_]*sync\.} $name]} {
+        incr synchronizers
+    } else {
+        lappend unscanned $name
+    }
+}
+verdict unscanned [expr {![llength $unscanned]}] "[llength $unscanned] plain flops [lrange $unscanned 0 4]; apart: $synchronizers synchronizer flops, $spare_flops spare flops"
 
 exit [expr {$misses ? 1 : 0}]

@@ -132,8 +132,10 @@ def read(paths):
     return modules
 
 
-def trace(modules, module_name, start):
-    """Follow a scan path from a net to the next output port: (flops, inversions, port) or an error."""
+def trace(modules, module_name, start, reached=None):
+    """Follow a scan path from a net to the next output port: (flops, inversions, port) or an error.
+
+    The flops passed are added to reached[module name], where reached is given."""
     module = modules[module_name]
     outputs = {bit for bit in module.port_bits("output") if bit.startswith("scan_out")}
     flops = 0
@@ -163,7 +165,7 @@ def trace(modules, module_name, start):
                 elif INVERTER.match(master) and pin == "A":
                     queue += [(bit, parity ^ 1) for bit in pins.get("Y", [])]
                 elif master in modules and pin == "scan_in":
-                    inner = trace(modules, master, f"scan_in[{position}]")
+                    inner = trace(modules, master, f"scan_in[{position}]", reached)
                     if isinstance(inner, str):
                         return f"{instance}: {inner}"
                     count, flips, port = inner
@@ -184,6 +186,8 @@ def trace(modules, module_name, start):
         if stop in seen:
             return f"{stop} is met twice"
         seen.add(stop)
+        if reached is not None:
+            reached.setdefault(module_name, set()).add(stop)
         flops += 1
         inversions += 1
         net = module.instances[stop][1]["QN"][0]

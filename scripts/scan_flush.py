@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Scan shift of a level's final netlist: writes the testbench and its patterns, then judges what came out.
 
-    scan_flush.py bench LEVEL DIR NETLIST...    chains traced in the netlist, DIR/scan_tb.sv, DIR/patterns.mem
-    scan_flush.py judge LEVEL DIR               compares DIR/scan_out.txt with the patterns
+    scan_flush.py bench LEVEL DIR NETLIST...    chains traced in the netlist, flops outside them counted,
+                                                DIR/scan_tb.sv, DIR/patterns.mem
+    scan_flush.py judge LEVEL DIR               compares DIR/scan_out.txt with the patterns; an unscanned
+                                                flop that is neither a synchronizer nor a spare fails
 """
 import json
+import re
 import sys
 
 import gate_netlist
@@ -14,6 +17,9 @@ CLOCKS = ("clk", "ring_clk")
 HELD_HIGH = ("test_mode", "scan_en", "rst_n", "ring_rst_n")
 PATTERNS = ("zeros", "ones", "walking_one", "walking_zero", "alternate", "pairs")
 LONGEST = 1100
+FLOP = re.compile(r"^(DFF|SDF)")
+SYNCHRONIZER = re.compile(r"u_[a-z_]*sync\.")
+SPARE_PREFIX = "spare_"
 
 
 def pattern(name, cycles):
@@ -38,13 +44,34 @@ def full_stream(phase):
     return stream + [0] * phase
 
 
+# Flops of the level and its blocks that no chain passes: synchronizers and spares are listed
+# apart, and the rest fail the judgement
+def outside_chains(modules, level, reached):
+    names = [level] + sorted({master for master, _ in modules[level].instances.values() if master in modules})
+    outside = {}
+    for name in names:
+        entry = {"synchronizers": 0, "spares": 0, "unscanned": []}
+        for instance, (master, _) in modules[name].instances.items():
+            if not FLOP.match(master) or instance in reached.get(name, set()):
+                continue
+            if instance.lstrip("\\").startswith(SPARE_PREFIX):
+                entry["spares"] += 1
+            elif SYNCHRONIZER.search(instance):
+                entry["synchronizers"] += 1
+            else:
+                entry["unscanned"].append(instance)
+        outside[name] = entry
+    return outside
+
+
 def bench(level, folder, netlists):
     modules = gate_netlist.read(netlists)
     top = modules[level]
     chains = top.ports["scan_in"][1]
     traced = {}
+    reached = {}
     for chain in range(chains):
-        result = gate_netlist.trace(modules, level, f"scan_in[{chain}]")
+        result = gate_netlist.trace(modules, level, f"scan_in[{chain}]", reached)
         if isinstance(result, str):
             traced[chain] = {"error": result}
         elif result[2] != f"scan_out[{chain}]":
@@ -53,7 +80,9 @@ def bench(level, folder, netlists):
             traced[chain] = {"length": result[0], "inversion": result[1]}
     phase = max([LONGEST] + [entry.get("length", 0) for entry in traced.values()]) + 16
     stream = full_stream(phase)
-    json.dump({"chains": chains, "phase": phase, "traced": traced}, open(f"{folder}/chains.json", "w"), indent=1)
+    outside = outside_chains(modules, level, reached)
+    json.dump({"chains": chains, "phase": phase, "traced": traced, "outside": outside},
+              open(f"{folder}/chains.json", "w"), indent=1)
 
     # Every chain gets the same stream; the least significant bit is chain 0
     with open(f"{folder}/patterns.mem", "w") as out:
@@ -109,6 +138,9 @@ module scan_tb;
 endmodule
 """)
     print(f"{level}: {chains} chains, {len(stream)} shift cycles")
+    for name, entry in outside.items():
+        print(f"{name}: outside the chains {entry['synchronizers']} synchronizer flops, "
+              f"{entry['spares']} spare flops, {len(entry['unscanned'])} unscanned flops")
 
 
 def judge(level, folder):
@@ -156,6 +188,14 @@ def judge(level, folder):
             misses.append(f"chain {chain}: {'; '.join(problems)}")
         columns = ["-" if value is None else str(value) for value in (length, inversion, polarity)]
         print(f"{chain:>5} {columns[0]:>6} {columns[1]:>8} {columns[2]:>8}  {result}")
+
+    if "outside" not in setup:
+        misses.append("the bench did not count the flops outside the chains")
+    for name, entry in setup.get("outside", {}).items():
+        print(f"{name}: outside the chains {entry['synchronizers']} synchronizer flops, "
+              f"{entry['spares']} spare flops, {len(entry['unscanned'])} unscanned flops")
+        if entry["unscanned"]:
+            misses.append(f"{name}: {len(entry['unscanned'])} unscanned flops, {', '.join(entry['unscanned'][:5])}")
 
     for miss in misses:
         print(f"miss: {miss}")
