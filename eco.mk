@@ -14,7 +14,12 @@ $(ECO_SRC)/patched.ok: $(BUILD)/sig/eco_src
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl sim tb constraints $(ECO_SRC)/
 	for patch in $(abspath $(ECO_PATCHES)); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SRC) && sha256sum rtl/*.sv > rtl.sums
 	touch $@
+
+# The sums of the patched RTL, which synthesis reads; the bench's patch leaves them as they are
+$(ECO_SRC)/rtl.sums: $(ECO_SRC)/patched.ok
+	@test -s $@
 
 # The release 1.2 layouts seen as a build folder of their own, so that the own checks, the IR drop
 # and the memory BIST run on them unchanged: make BUILD=$(ECO_VIEW) TARGET
@@ -49,4 +54,8 @@ $(eval $(call signature,$(BUILD)/sig/eco_src_metal,$(ECO_SRC)/patched.ok eco/rev
 $(ECO_SRC_METAL)/patched.ok: $(BUILD)/sig/eco_src_metal
 	rm -rf $(ECO_SRC_METAL) && cp -r $(ECO_SRC) $(ECO_SRC_METAL)
 	patch -d $(ECO_SRC_METAL) -p1 --no-backup-if-mismatch < eco/revision_2.patch
+	cd $(ECO_SRC_METAL) && sha256sum rtl/*.sv > rtl.sums
 	touch $@
+
+$(ECO_SRC_METAL)/rtl.sums: $(ECO_SRC_METAL)/patched.ok
+	@test -s $@

@@ -74,7 +74,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring",
+      "+test=ring +config_check",
       "+test=mbist",
       "+test=mbist_fault +sram_fault"
     ]
