@@ -3,7 +3,7 @@
 PORT_ECO := $(BUILD)/psb_port_eco
 PORT_ECO_ENV = BUILD_DIR=$(abspath $(PORT_ECO)) START_DIR=$(abspath $(PORT)) DESIGN=psb_port THREADS=$(THREADS)
 
-$(eval $(call signature,$(PORT_ECO)/sig/synth,$(ECO_SRC)/patched.ok tools/synth.tcl tools/eco_synth.patch))
+$(eval $(call signature,$(PORT_ECO)/sig/synth,$(ECO_SRC)/rtl.sums tools/synth.tcl tools/eco_synth.patch))
 
 .PHONY: synth-psb_port-eco
 
@@ -73,7 +73,7 @@ $(PORT_ECO_VIEW_FILES): $(PORT_ECO)/views.ok
 PORT_METAL := $(BUILD)/psb_port_metal
 PORT_METAL_ENV = BUILD_DIR=$(abspath $(PORT_METAL)) DESIGN=psb_port THREADS=$(THREADS)
 
-$(eval $(call signature,$(PORT_METAL)/sig/synth,$(ECO_SRC_METAL)/patched.ok tools/synth.tcl tools/eco_synth.patch))
+$(eval $(call signature,$(PORT_METAL)/sig/synth,$(ECO_SRC_METAL)/rtl.sums tools/synth.tcl tools/eco_synth.patch))
 $(eval $(call signature,$(PORT_METAL)/sig/round,$(PORT_ECO)/final.odb flow/common.tcl flow/cuts.tcl \
 	flow/psb_port/eco_metal.tcl flow/psb_port/report.tcl constraints/psb_port.sdc))
 $(eval $(call signature,$(PORT_METAL)/sig/gds,$(PORT_METAL)/final.def scripts/stream_gds.py))
