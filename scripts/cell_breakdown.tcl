@@ -16,13 +16,15 @@ set block [ord::get_db_block]
 # flow gives them: the tree builder's clkbuf_, the clock stage's own SRAM feeds and gate buffers
 # (_clkbuf), the top's hand-placed trunk, taps, delay chains and pads (clk_, ring_, _icg_root), the port buffers of placement and of the clock stage, the repair's rebuffer and
 # load_slew, and the hold repair's hold. Synthesis names its cells _N_, and the repair's remap
-# keeps their function, so both count as logic, tie cells too.
+# keeps their function, so both count as logic, tie cells too, as do the cells that an ECO copies
+# from a new netlist (eco_N). Spare cells are named spare_.
 set cell {\w*_ASAP7_75t_(L|R|SL)$}
 set buffer "^(BUF|INV|CKINV|HB)$cell"
 set rules [list \
-    logic "^(?!BUF|INV|CKINV|HB|DFF|SDF|DHL|DLL|ICG|TAPCELL|DECAP|FILLER)$cell" {} \
-    logic $buffer {^(_\d+_|remap\d+)$} \
-    flops "^(DFF|SDF|DHL|DLL)$cell" {} \
+    logic "^(?!BUF|INV|CKINV|HB|DFF|SDF|DHL|DLL|ICG|TAPCELL|DECAP|FILLER)$cell" {^(?!spare_)} \
+    logic $buffer {^(_\d+_|remap\d+|eco_\d+)$} \
+    flops "^(DFF|SDF|DHL|DLL)$cell" {^(?!spare_)} \
+    "spare cells" "^(?!TAPCELL|DECAP|FILLER)$cell" {^spare_} \
     "clock gates" "^ICG$cell" {} \
     "clock-tree buffers" $buffer {^clkbuf_|_clkbuf\d*$|^(clk|ring)_|_icg_root$} \
     repeaters $buffer {^(rebuffer|load_slew)\d+$} \

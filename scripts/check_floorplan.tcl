@@ -62,6 +62,36 @@ foreach inst [$block getInsts] {
     }
 }
 verdict macro_orient [expr {$srams == 10 && ![llength $orient_bad]}] "$srams SRAMs [join $orient_bad {; }]"
+
+# A routed layout has lost the soft channels, which only guide placement, and its clock and
+# repair stages put buffers into them. An ECO'd layout is held instead to its hard halos and to
+# the channels of the placement (KEEP_OUT_DEF), which no cell that the ECO added to its start
+# (START_DEF) may touch.
+if {[info exists ::env(KEEP_OUT_DEF)]} {
+    set source [open $::env(KEEP_OUT_DEF)]
+    set channels [regexp -all -inline {PLACEMENT \+ SOFT \+ COMPONENT \S+ RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)} [read $source]]
+    close $source
+    set source [open $::env(START_DEF)]
+    set placed_names {}
+    foreach {all name} [regexp -all -inline -line {^    - (\S+) \S+ \+ (?:PLACED|FIXED|SOURCE)} [read $source]] {
+        dict set placed_names $name 1
+    }
+    close $source
+    if {[dict size $placed_names] < 1000} { lappend halo_bad "only [dict size $placed_names] cells read from START_DEF" }
+    set halo_bad [lmap item $halo_bad { if {[string match "* halo 1 channel 0" $item]} continue; set item }]
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $placed_names [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach {all x0 y0 x1 y1} $channels {
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lappend intruders [$inst getName]
+            }
+        }
+    }
+    if {[llength $channels] / 5 != $srams} { lappend halo_bad "[expr {[llength $channels] / 5}] channels in the placement" }
+    if {[llength $intruders]} { lappend halo_bad "[llength $intruders] new cells in a channel: [lrange $intruders 0 4]" }
+}
 verdict keep_outs [expr {![llength $halo_bad]}] [join $halo_bad "; "]
 
 # Pins: side and layer by interface; pass-through in and out at the same x

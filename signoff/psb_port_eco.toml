@@ -191,13 +191,15 @@ says = "targets psb_port func: FAIL"
 needs = ["build/psb_port_eco/final.odb", "build/psb_port_eco/views/psb_port.v", "build/psb_port_eco/views/psb_port_SS.spef", "build/psb_port_eco/views/psb_port_FF.spef"]
 release = true
 
-# The ECO'd layout's DEF with link_rx_valid moved to the spine edge
+# The ECO'd layout before fill, with link_rx_valid moved to the spine edge. The check holds it to
+# the hard halos and to the channels of the 1.1 placement, which no cell new since the 1.1 routed
+# start may touch.
 [[fault]]
 name = "floorplan_pin_moved"
-build = "python3 scripts/move_pin.py build/psb_port_eco/final.def link_rx_valid east build/psb_port_eco/moved.def && mv build/psb_port_eco/moved.def build/psb_port_eco/final.def"
-command = "CHECK_DEF=build/psb_port_eco/final.def make BUILD=build/release_1_2 as-built-check-floorplan-psb_port"
+build = "python3 scripts/move_pin.py build/psb_port_eco/9_eco.def link_rx_valid east build/psb_port_eco/moved.def && mv build/psb_port_eco/moved.def build/psb_port_eco/9_eco.def"
+command = "CHECK_DEF=build/psb_port_eco/9_eco.def KEEP_OUT_DEF=build/psb_port/5_place.def START_DEF=build/psb_port/final.def make BUILD=build/release_1_2 as-built-check-floorplan-psb_port"
 says = "link_rx_valid on M4, not the west edge"
-needs = ["build/psb_port_eco/final.def"]
+needs = ["build/psb_port_eco/9_eco.def", "build/psb_port/5_place.def", "build/psb_port/final.def"]
 release = true
 
 # One REVISION bit on its other tie cell, as a wrong metal step would leave it (REVISION 0x11)

@@ -214,6 +214,27 @@ foreach inst [$block getInsts] {
     lappend start_insts $inst
     dict set start_places [$inst getName] [$inst getLocation]
 }
+# The SRAMs' pin channels are soft blockages, which only global placement heeds. The legalizer
+# gets hard copies of them while it places the change's cells, so that these stay out of the
+# channels as every placed cell did.
+proc hold_channels {} {
+    set held {}
+    foreach blockage [$::block getBlockages] {
+        if {![$blockage isSoft] || [$blockage getInstance] eq "NULL"} continue
+        # Two sites wider on each side, since the legalizer frees a site that a blockage only
+        # partly covers
+        set box [$blockage getBBox]
+        set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+        lappend held [odb::dbBlockage_create $::block [expr {[$box xMin] - 2 * $site}] [$box yMin] \
+            [expr {[$box xMax] + 2 * $site}] [$box yMax]]
+    }
+    if {![llength $held]} { error "eco: no SRAM channel found" }
+    return $held
+}
+proc free_channels {held} {
+    foreach blockage $held { odb::dbBlockage_destroy $blockage }
+}
+
 proc lock_start_cells {status} {
     foreach inst $::start_insts {
         if {[$inst getPlacementStatus] in {PLACED LOCKED}} { $inst setPlacementStatus $status }
@@ -229,7 +250,9 @@ proc check_start_places {} {
     if {[llength $moved]} { error "eco: [llength $moved] start cells moved: [lrange $moved 0 9]" }
 }
 lock_start_cells LOCKED
+set held [hold_channels]
 detailed_placement
+free_channels $held
 lock_start_cells PLACED
 check_start_places
 
@@ -305,12 +328,20 @@ set repaired [lmap inst [$block getInsts] {
 }]
 foreach inst $repaired { puts $log "repair cell: [$inst getName] [[$inst getMaster] getName]" }
 set spare_cells [lmap inst [$block getInsts] { if {[string match $spare_prefix* [$inst getName]]} { set inst } else continue }]
+# The change's own cells stay free, since a repair may have made one wider
+set eco_places {}
+foreach inst $eco_cells { dict set eco_places [$inst getName] [$inst getLocation] }
 lock_start_cells LOCKED
-foreach inst [concat $eco_cells $spare_cells] { $inst setPlacementStatus LOCKED }
+foreach inst $spare_cells { $inst setPlacementStatus LOCKED }
+set held [hold_channels]
 detailed_placement
+free_channels $held
 lock_start_cells PLACED
-foreach inst [concat $eco_cells $spare_cells] { $inst setPlacementStatus PLACED }
+foreach inst $spare_cells { $inst setPlacementStatus PLACED }
 check_start_places
+foreach inst $eco_cells {
+    if {[$inst getLocation] ne [dict get $eco_places [$inst getName]]} { lappend repaired $inst }
+}
 set repaired_nets 0
 foreach inst $repaired {
     foreach term [$inst getITerms] {
@@ -323,11 +354,14 @@ foreach inst $repaired {
 }
 puts $log "nets to route after repair: $repaired_nets"
 global_route -end_incremental
-if {$added} {
+if {$repaired_nets} {
     detailed_route -output_drc $markers -bottom_routing_layer M2 -top_routing_layer M6 \
         -droute_time_limit 3600 -verbose 1
 }
 set antennas [check_antennas]
+
+# The routed change before fill, which the floorplan check reads as it reads the 1.1 placement
+save_stage 9_eco
 
 # Fill, as the 1.1 finish stage does
 filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
