@@ -46,12 +46,48 @@ read_sdc $root/constraints/$::env(DESIGN).sdc
 set_input_delay 0 -clock clk [get_ports {rst_n mbist_start}]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_propagated_clock [all_clocks]
+
+# The repair puts a whole delay cell on an end that misses its margin by a fraction of a
+# picosecond. On a link input into a partition that costs the setup that the 1.1 setup ECO won
+# back, so each new hold cell takes, of these, the one that leaves most setup at SS while its hold
+# at FF keeps the margin.
+set start_names {}
+foreach inst $start_insts { dict set start_names [$inst getName] 1 }
+set new_cells [lmap inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]] || [string match $spare_prefix* [$inst getName]]} continue
+    set inst
+}]
+unset_case_analysis [get_ports scan_en]
+boundary_hold_margin
+free_delay_cells
+proc through_slack {name kind corner} {
+    set paths [find_timing_paths -through [get_pins $name/A] -path_delay $kind -corner $corner]
+    if {![llength $paths]} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+foreach inst $new_cells {
+    set name [$inst getName]
+    set best ""
+    set best_setup -1e9
+    foreach master {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R} {
+        replace_cell $name $master
+        set hold [through_slack $name min ff]
+        set setup [through_slack $name max ss]
+        if {$hold >= $hold_margin && $setup > $best_setup} {
+            set best $master
+            set best_setup $setup
+        }
+    }
+    if {$best eq ""} { error "hold ECO: no cell keeps the hold margin at $name" }
+    replace_cell $name $best
+    puts [format "hold ECO cell sized: %s %s, setup %.1f ps at SS, hold %.1f ps at FF" $name $best \
+        $best_setup [through_slack $name min ff]]
+}
+set_case_analysis 0 [get_ports scan_en]
 foreach inst $start_insts { $inst setDoNotTouch 0 }
 keep_spares
 
 # The hold cells are legalized with every other cell locked, and their nets routed again
-set start_names {}
-foreach inst $start_insts { dict set start_names [$inst getName] 1 }
 set hold_cells [lmap inst [$block getInsts] {
     if {[dict exists $start_names [$inst getName]] || [string match $spare_prefix* [$inst getName]]} continue
     set inst
