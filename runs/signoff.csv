@@ -17,6 +17,24 @@ dolphin_psb,setup_slack_ns,0.07335
 dolphin_psb,synth_cells,23600
 dolphin_psb,timed_endpoints,47668
 dolphin_psb,wire_length_um,3.23079e+06
+dolphin_psb_eco,bench_cycles,3586
+dolphin_psb_eco,bench_latency_cycles,11
+dolphin_psb_eco,bench_port_gbps,25.6
+dolphin_psb_eco,bench_workload_end_ns,4418.2
+dolphin_psb_eco,bench_workload_start_ns,1918.2
+dolphin_psb_eco,cell_area_um2,9441.13
+dolphin_psb_eco,core_area_um2,268269
+dolphin_psb_eco,die_area_um2,268269
+dolphin_psb_eco,excepted_endpoints,50
+dolphin_psb_eco,exceptions,8
+dolphin_psb_eco,hold_slack_ns,0.01077
+dolphin_psb_eco,max_delays_ns,11.25
+dolphin_psb_eco,period_ns,1.25
+dolphin_psb_eco,power_mw,460.71
+dolphin_psb_eco,setup_slack_ns,0.056821
+dolphin_psb_eco,synth_cells,23600
+dolphin_psb_eco,timed_endpoints,47668
+dolphin_psb_eco,wire_length_um,3.23121e+06
 psb_port,bench_cycles,3586
 psb_port,bench_latency_cycles,11
 psb_port,bench_port_gbps,25.6
@@ -35,3 +53,21 @@ psb_port,setup_slack_ns,0.086981
 psb_port,synth_cells,24574
 psb_port,timed_endpoints,30352
 psb_port,wire_length_um,374648
+psb_port_eco,bench_cycles,3586
+psb_port_eco,bench_latency_cycles,11
+psb_port_eco,bench_port_gbps,25.6
+psb_port_eco,bench_workload_end_ns,4418.2
+psb_port_eco,bench_workload_start_ns,1918.2
+psb_port_eco,cell_area_um2,5278.5
+psb_port_eco,core_area_um2,21611.4
+psb_port_eco,die_area_um2,22262
+psb_port_eco,excepted_endpoints,1172
+psb_port_eco,exceptions,24
+psb_port_eco,hold_slack_ns,0.012466
+psb_port_eco,max_delays_ns,11.25
+psb_port_eco,period_ns,1.25
+psb_port_eco,power_mw,46.7535
+psb_port_eco,setup_slack_ns,0.087408
+psb_port_eco,synth_cells,24637
+psb_port_eco,timed_endpoints,30360
+psb_port_eco,wire_length_um,380108
