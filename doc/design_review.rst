@@ -485,3 +485,110 @@ Changes of release 1.1
      - The top's routing stage repairs slew on the extracted wires with a
        10% margin.
      - ``runs/release_1_1.rst`` (the release run of ``2e9188a``)
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (the configuration check and REVISION as a late
+change by ECO on the released layout, and spare cells at both levels) was
+reviewed against the requirements, the interface, the register, pool and
+tracker RTL, both levels' sign-off configurations and the top's build rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - Copying the new cones leaves the old ones dead, and sweeping them
+       removes start cells, which a frozen placement forbids; the plan listed
+       only the removed fill and the new flops, and did not keep the clock
+       tree, to which the top is balanced.
+     - serious
+     - The partition's frozen table keeps placement, clock tree, pins, pin
+       order and outline, and lists the 225 swept gates, the two new
+       registers and the spare flops by name with their reason; no start
+       cell is resized (goals of 0 on resized and moved cells).
+     - The partition ECO configuration's frozen check and goals
+       (``runs/release_1_2.rst``)
+   * - R12-2
+     - The top's build rules read the partition's views from placement on,
+       so views written in the 1.1 folder would remake the top; and the
+       top's delay chains match the 1.1 partition's latency on about 11 ps
+       of hold at FF, with no repair planned if the ECO moves it.
+     - serious
+     - The ECOs write into folders of their own (``build/psb_port_eco``,
+       ``build/dolphin_psb_eco``), and the top's ECO configuration reads
+       the new views. ``make compare-views`` sets the new views beside
+       1.1's; arcs moved past 2 ps, so the top's round repairs hold with the
+       new views at the ends that miss their margin.
+     - ``make compare-views``, the top ECO configuration's slack and frozen
+       checks (``runs/release_1_2.rst``)
+   * - R12-3
+     - REVISION folds into the read mux as constants, so no gate or tie net
+       would stay to step it in metal, and the locked bench masks ID with
+       0xff07.
+     - serious
+     - A wrapper per bit with a tie pair and its own gate, kept through
+       synthesis; the bench patch reads REVISION with the mask widened; a
+       copy with one tie swapped must fail the bench.
+     - The bench on the patched RTL and the ECO netlist, the fault
+       ``revision_tie_swapped``, the metal rehearsal's equivalence
+       (``runs/release_1_2_bench.rst``, ``runs/release_1_2.rst``)
+   * - R12-4
+     - About 420 spare flops out of scan break the full-scan rule and fail
+       the floorplan check, which counts every scan flop in no chain.
+     - serious
+     - Spare flops are plain DFFHQNx1 under the ``spare_`` prefix, the one
+       stated exception; the scan and floorplan checks list them apart and
+       fail on any other flop outside the chains; the change's two flops are
+       scanned.
+     - The floorplan and scan flush checks on both ECO'd levels
+       (``runs/spare_cells.rst``, ``runs/release_1_2.rst``)
+   * - R12-5
+     - Forty groups are 1.5% of the partition's placed cells but 0.6% of the
+       top's.
+     - minor
+     - About 100 groups at the top (95, 1.54%).
+     - ``make cells`` on the ECO'd layouts (``runs/release_1_2.rst``)
+
+Changes of release 1.2
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Change
+     - Covered by
+   * - D12-1
+     - The interface left a pool setting over 256 lines, and a tracker
+       setting whose reserved entries leave no shared entry, undefined.
+     - minor
+     - From release 1.2 such an enable is refused, with the sticky
+       CONFIG_REFUSED in CTRL bit 2; ID gains REVISION.
+     - The bench's ``config_check`` run, equivalence of the ECO'd partition
+       with the resynthesized netlist
+   * - D12-2
+     - The copied pool adder, placed with no buffering, read -124 ps under
+       the configuration's 1,250 ps maximum delay.
+     - serious
+     - Setup repair on the change's nets, aimed 85 ps past the bound, with no
+       cell moves.
+     - The partition ECO configuration's slack check
+   * - D12-3
+     - The router left nets open when their wires were cut outside the
+       global router's incremental window, and a repair shifted a start cell
+       by 108 nm.
+     - serious
+     - The round opens the incremental window before any change, cuts only
+       the wires of nets whose pins changed, puts a shifted start cell back
+       and stops if any start cell ends elsewhere.
+     - The partition ECO configuration's parasitics and frozen checks

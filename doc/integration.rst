@@ -231,8 +231,8 @@ FF      0.77 V, 0 C     hold
 Test
 ----
 
-Every flop outside the synchronizers is a scan flop, and every clock gate
-takes ``scan_en`` on its test enable. Chains are stitched by location, one
+Every flop outside the synchronizers and the spare cells is a scan flop, and
+every clock gate takes ``scan_en`` on its test enable. Chains are stitched by location, one
 clock domain each. Because the kit's scan flops have only an inverted output,
 a chain may invert, and the pattern generator must trace each chain's
 polarity. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``.
@@ -256,6 +256,42 @@ the link layer sees no transfer, and keeps every port closed. It must stay low
 in functional operation. The scan flush on the final netlists passes 72 of 72
 chains, and flat timing in the shift mode gives setup +512.1 ps and hold
 +11.6 ps at FF (``release_1_1.rst``).
+
+Spare cells and changes in metal
+--------------------------------
+
+From release 1.2 both levels carry spare cells for changes after tape-out.
+A group holds two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an
+XOR2, an AO22, a BUFx4, a DFFHQNx1 (no scan) and the tie-low cell that holds
+every input of the group low, the flop's clock too. Outputs are open. The
+cells are RVT and named ``spare_gNN_KIND_I``, with the tie ``spare_gNN_tie``
+on the net ``spare_gNN_tie_lo``. They are never used by a repair. Their places
+are in ``runs/psb_port_spares.png`` and ``runs/dolphin_psb_spares.png``, and
+the lists are in the final DEFs (every instance named ``spare_*``).
+
+=========================  ===================  ===================
+Figure                     psb_port, each       dolphin_psb, own
+=========================  ===================  ===================
+Groups                     40                   95
+Cells                      520                  1,235
+Share of placed cells      1.60%                1.54%
+Farthest logic row         32.2 um              93.5 um (23.8 um in
+                                                the spine)
+Leakage at TT              41.0 nW              97.3 nW
+=========================  ===================  ===================
+
+A change in metal takes a spare by cutting its inputs' wires to the tie and
+wiring it from M1 up, through V0 to the cells' pins. It may touch M1 to M6
+and their vias in the partition, and M1 to M7 at the top, where M8 and M9
+carry power alone. The cells, their places and the fill stay (the base
+layers), so a partition or top changed this way keeps its pins and outline.
+
+The ID register's REVISION (bits 23:16) reads 1 in release 1.2. Each bit has
+its own gate onto the read data and its own pair of tie cells
+(``u_ring_node.g_revision[N].u_revision.u_gate``, ``u_tie_high`` and
+``u_tie_low``), so a step of REVISION in metal moves one short wire a bit. It
+was rehearsed on the 1.2 partition, REVISION 1 to 2, with four nets routed
+again and no cell changed (``runs/release_1_2.rst``).
 
 Memory BIST
 -----------

@@ -770,3 +770,97 @@ sign-off feeds each bump at three points on each of the straps under its pad.
 ``flow/dolphin_psb/bumps.tcl`` lists these points from the built grid as the
 power sources of the top's sign-off configuration (``make bumps-dolphin_psb``
 writes ``flow/dolphin_psb/bumps.toml``).
+
+Late changes and spare cells (release 1.2)
+------------------------------------------
+
+Release 1.2 adds the configuration check and REVISION to the released layout
+by ECO, as a change made after freeze would be, and leaves spare cells for the
+changes that can only be made in metal. The 1.1 RTL, bench and flow stay as
+they are and make still builds the 1.1 databases from them. The change itself
+is a set of patches in ``eco/`` (``rtl.patch``, ``bench.patch``), which
+``make eco-src`` applies to a copy of the sources in the build folder.
+
+Partition ECO
+~~~~~~~~~~~~~
+
+``make eco-psb_port`` synthesizes the patched RTL with the 1.1 synthesis
+script, whose copy also keeps REVISION's tie pairs and gates, and runs
+``flow/psb_port/eco_release.tcl`` on a copy of the routed and filled 1.1
+partition in ``build/psb_port_eco``. The script names the registers that the
+change touches, and ``scripts/eco_cones.py`` copies their fan-in cones from
+the new netlist, back to the outputs of other registers, clock gates, macros
+and ports. Register names are the same in both netlists, so those outputs are
+found in the database by name, and a copied cone's boundary nets are the
+start's own.
+
+=========================================  ===========================================
+Registers                                  Why their data input changes
+=========================================  ===========================================
+``u_regs.enable``                          the enable is refused on a bad setting
+``u_regs.pool_rsv``, ``pool_shared``,      the copy is loaded only on an allowed
+``track_rsv_req``, ``track_rsv_rwd``,      enable (101 registers)
+``hostmap``
+``u_ring_node.hold_rdata[2]``              CTRL bit 2 reads CONFIG_REFUSED
+``u_ring_node.ring_out_data[16]`` to       ID bits 23:16 read REVISION
+``[23]``
+``u_regs.config_refused`` (new)            the sticky flag
+``u_ring_node.held_wdata[2]`` (new)        bit 2 of the write data, which 1.1 never
+                                           read and synthesis had dropped
+=========================================  ===========================================
+
+The script checks the reverse too: logic behind a new register or a REVISION
+cell may reach no register outside the list. Each changed register's data
+input moves to its copied cone, and the old cone's gates, which then drive
+nothing, are swept back to the registers and ports (225 gates). The two new
+registers are scan flops, placed in their neighbours' chains just ahead of
+them on the same clock leaf. Fill is taken out, the new cells start at the
+mean of the cells they connect and are legalized with every start cell
+locked, and the spare groups go into the free rows that are left. The changed
+and new nets are then routed. A repair of slew, setup and hold follows on the
+extracted wires, with every start cell and untouched net held, so that it
+works on the change's own nets, and with no cell moves; a start cell that a
+repair shifts goes back where it stood, and the script stops if any start
+cell ends elsewhere. Fill, parasitics, the GDS and the views are written in
+the ECO's own folder, so that no 1.1 stage is made again.
+
+The new path from the ring's configuration registers through the pool adder
+to the enable and the 101 copy registers falls under the configuration's
+1,250 ps maximum delay. Its copy, placed at first with no buffering, read
+-124 ps there; setup repair on the change's nets aims 85 ps past it.
+
+Before the top is judged again, ``make compare-views`` sets the ECO'd
+partition's views and register latency beside 1.1's at SS and FF. A move over
+2 ps calls for a hold ECO on the top's routed database.
+
+Top ECO
+~~~~~~~
+
+The partition's pins do not move, so the top's own logic does not change.
+``make eco-dolphin_psb`` runs ``flow/dolphin_psb/eco_release.tcl`` on a copy
+of the routed 1.1 top in ``build/dolphin_psb_eco``. It adds the top's spare
+groups and repairs hold with the ECO'd partition's views, in both modes and
+with the routing stage's margins, at the ends that miss them alone: the 1.1
+stages padded the narrow ends already, and the 1.1 setup ECO then took back
+what setup needed there.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds what a small change needs: two NAND2, two NOR2, two
+inverters, an AOI21, an OAI21, an XOR2, an AO22, a BUFx4 and a DFFHQNx1, with
+a tie-low cell that holds every input of the group low, the flop's clock too.
+The outputs are open, so a spare is put to use by cutting and adding wires
+from M1 up. The cells are RVT, which leaks about a tenth of LVT at TT, and
+their names begin with ``spare_``. Groups are placed from the floorplan by
+``flow/psb_port/spares.tcl`` and ``flow/dolphin_psb/spares.tcl``: in the
+partition on the widest grid that fits 1.5% of its placed cells into the
+rows on both sides of the SRAM column, and at the top along the spine and at
+both ends of every channel. No group sits on an SRAM, its halo or a channel.
+They are kept from every repair (dont_touch), and they are the one exception
+to full scan: the scan and floorplan checks list spare flops apart and fail on
+any other flop outside the chains.
+
+REVISION can be stepped in metal alone: each bit's gate moves its first input
+to the other tie cell of its pair. ``flow/psb_port/eco_metal.tcl`` rehearses
+it on the 1.2 partition (REVISION 1 to 2, ``make eco-psb_port-metal``).
