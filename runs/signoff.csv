@@ -31,7 +31,7 @@ dolphin_psb_eco,hold_slack_ns,0.01077
 dolphin_psb_eco,max_delays_ns,11.25
 dolphin_psb_eco,period_ns,1.25
 dolphin_psb_eco,power_mw,460.71
-dolphin_psb_eco,setup_slack_ns,0.056821
+dolphin_psb_eco,setup_slack_ns,0.068888
 dolphin_psb_eco,synth_cells,23600
 dolphin_psb_eco,timed_endpoints,47668
 dolphin_psb_eco,wire_length_um,3.23121e+06

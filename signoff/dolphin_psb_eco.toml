@@ -77,7 +77,7 @@ name = "ir_power_scaled"
 build = "sed -i 's/^IR_SCALE ?= 1.25$/IR_SCALE ?= 10/' tools/ir.mk && grep -qx 'IR_SCALE ?= 10' tools/ir.mk"
 command = "make BUILD=build/release_1_2 as-built-ir-peak"
 says = "% over 3%"
-needs = ["build/psb_port_eco/final.odb", "build/dolphin_psb_eco/final.odb"]
+needs = ["build/release_1_2/psb_port/final.odb", "build/release_1_2/dolphin_psb/final.odb"]
 release = true
 
 # Memory BIST: it reads the top's final database, so it sits at the top
@@ -86,5 +86,5 @@ name = "mbist_sram_bit_lost"
 patch = "tests/cases/faults/sram_bit_lost.patch"
 command = "make BUILD=build/release_1_2 as-built-mbist-final"
 says = "mbist_fail 1 after the test, expected 0"
-needs = ["build/dolphin_psb_eco/final.odb", "build/psb_port_eco/views/psb_port.v"]
+needs = ["build/release_1_2/dolphin_psb/final.odb", "build/release_1_2/psb_port/views/psb_port.v"]
 release = true

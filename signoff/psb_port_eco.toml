@@ -157,29 +157,30 @@ figure = "nets_rerouted"
 max = 1500
 
 # Own checks on the ECO'd layout, each seen to fail on a planted input. They run in the release
-# 1.2 build folder (make eco-view), whose psb_port and dolphin_psb are the ECO's folders.
+# 1.2 build folder (make eco-view), whose psb_port and dolphin_psb are the ECO's folders, and the
+# faults are planted and read there, whether a copy keeps those links or copies what they name.
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/cases/faults/cut_scan_chain.py build/psb_port_eco/views/psb_port.v"
+build = "python3 tests/cases/faults/cut_scan_chain.py build/release_1_2/psb_port/views/psb_port.v"
 command = "make BUILD=build/release_1_2 as-built-scan-psb_port"
 says = "scan shift psb_port: FAIL"
-needs = ["build/psb_port_eco/views/psb_port.v"]
+needs = ["build/release_1_2/psb_port/views/psb_port.v"]
 release = true
 
 [[fault]]
 name = "reset_output_floating"
-build = "python3 tests/cases/faults/float_output.py build/psb_port_eco/views/psb_port.v link_tx_active"
+build = "python3 tests/cases/faults/float_output.py build/release_1_2/psb_port/views/psb_port.v link_tx_active"
 command = "make BUILD=build/release_1_2 as-built-reset-psb_port"
 says = "unknown: link_tx_active"
-needs = ["build/psb_port_eco/views/psb_port.v"]
+needs = ["build/release_1_2/psb_port/views/psb_port.v"]
 release = true
 
 [[fault]]
 name = "flat_slow_parasitics"
-build = "python3 tests/cases/faults/scale_parasitics.py build/psb_port_eco/views/psb_port_SS.spef 10"
+build = "python3 tests/cases/faults/scale_parasitics.py build/release_1_2/psb_port/views/psb_port_SS.spef 10"
 command = "make BUILD=build/release_1_2 as-built-flat-psb_port"
 says = "flat timing psb_port func: FAIL"
-needs = ["build/psb_port_eco/views/psb_port.v", "build/psb_port_eco/views/psb_port_SS.spef", "build/psb_port_eco/views/psb_port_FF.spef"]
+needs = ["build/release_1_2/psb_port/views/psb_port.v", "build/release_1_2/psb_port/views/psb_port_SS.spef", "build/release_1_2/psb_port/views/psb_port_FF.spef"]
 release = true
 
 # The clock tree's slew limit lowered from 60 to 40 ps, under the worst pin at both corners
@@ -188,7 +189,7 @@ name = "targets_clock_slew"
 build = "sed -i 's/set_max_transition 60 -clock_path/set_max_transition 40 -clock_path/' constraints/psb_port.sdc && grep -q 'set_max_transition 40 -clock_path' constraints/psb_port.sdc"
 command = "make BUILD=build/release_1_2 as-built-targets-psb_port"
 says = "targets psb_port func: FAIL"
-needs = ["build/psb_port_eco/final.odb", "build/psb_port_eco/views/psb_port.v", "build/psb_port_eco/views/psb_port_SS.spef", "build/psb_port_eco/views/psb_port_FF.spef"]
+needs = ["build/release_1_2/psb_port/final.odb", "build/release_1_2/psb_port/views/psb_port.v", "build/release_1_2/psb_port/views/psb_port_SS.spef", "build/release_1_2/psb_port/views/psb_port_FF.spef"]
 release = true
 
 # The ECO'd layout before fill, with link_rx_valid moved to the spine edge. The check holds it to
@@ -196,10 +197,10 @@ release = true
 # start may touch.
 [[fault]]
 name = "floorplan_pin_moved"
-build = "python3 scripts/move_pin.py build/psb_port_eco/9_eco.def link_rx_valid east build/psb_port_eco/moved.def && mv build/psb_port_eco/moved.def build/psb_port_eco/9_eco.def"
-command = "CHECK_DEF=build/psb_port_eco/9_eco.def KEEP_OUT_DEF=build/psb_port/5_place.def START_DEF=build/psb_port/final.def make BUILD=build/release_1_2 as-built-check-floorplan-psb_port"
+build = "python3 scripts/move_pin.py build/release_1_2/psb_port/9_eco.def link_rx_valid east build/release_1_2/psb_port/moved.def && mv build/release_1_2/psb_port/moved.def build/release_1_2/psb_port/9_eco.def"
+command = "CHECK_DEF=build/release_1_2/psb_port/9_eco.def KEEP_OUT_DEF=build/psb_port/5_place.def START_DEF=build/psb_port/final.def make BUILD=build/release_1_2 as-built-check-floorplan-psb_port"
 says = "link_rx_valid on M4, not the west edge"
-needs = ["build/psb_port_eco/9_eco.def", "build/psb_port/5_place.def", "build/psb_port/final.def"]
+needs = ["build/release_1_2/psb_port/9_eco.def", "build/psb_port/5_place.def", "build/psb_port/final.def"]
 release = true
 
 # One REVISION bit on its other tie cell, as a wrong metal step would leave it (REVISION 0x11)
