@@ -44,3 +44,13 @@ whole run (``ci: all steps passed``)                          741
 
 The whole run took 12.4 minutes against 17.2 before, with every check still
 in it. The mutant draws, on 12 cores, are now most of it.
+
+Release 1.2
+-----------
+
+CI adds release 1.2's patched partition: ``make eco-src``, then its lock,
+design, bench, coverage and mutants, and a second mutant draw over the
+changed modules (``-D mutants=change``), after the 1.1 function checks of
+both levels. On a fresh clone of ``416400a`` with an empty HOME, run under
+``nice -n 10`` beside the release run of the same commit, ``.ci/run`` passed
+in 1,179 s (19.7 minutes). Alone it was not timed.
