@@ -397,4 +397,6 @@ total               93,736          412,463      1,162,351
 ==================  ==============  ===========  ===========
 
 The specification's figure of about 218,000 cells counts logic, flops and clock
-gates, which come to 219,756 over the whole block.
+gates, which come to 219,756 over the whole block. Release 1.2's ECOs add the change's cells
+and the spares: 33,040 placed cells a partition (520 of them spares) and
+81,677 at the top (1,235 spares), 345,997 in all (``release_1_2.rst``).

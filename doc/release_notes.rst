@@ -1,6 +1,91 @@
 Dolphin-PSB releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 takes one late change on the released 1.1 layouts by ECO,
+without laying them out again, and adds spare cells at both levels. The port
+refuses an enable whose reserved and shared lines exceed 256, or whose
+reserved tracker entries reach 32, with the sticky CONFIG_REFUSED in CTRL
+bit 2, and ID reads REVISION 1 in bits 23:16 ("Dolphin-PSB interface").
+The 1.1 RTL, bench and flow are unchanged: the change is ``eco/rtl.patch``
+and ``eco/bench.patch``, applied to a copy, and the ECO rounds run on copies
+of the 1.1 routed databases in folders of their own. Its release run
+from a clean checkout of commit ``416400a`` built 1.1 from the RTL, applied
+both ECOs and gave SIGNOFF PASS on both ECO configurations (31 and 32 checks,
+frozen, faults and record among them), with the own checks, the IR drop at
+1.25 times peak power and the memory BIST on the ECO'd layouts passing, in
+157 minutes (``runs/release_1_2.rst``).
+Release 1.1 is commit ``2e9188a`` and release 1.0 commit ``4dc5837``; both
+stay buildable (``make signoff-1.1`` signs off 1.1's layouts).
+
+Changes
+~~~~~~~
+
+- The configuration check and REVISION, specified in the interface and the
+  specification first, in the RTL patch, and tested by new bench checks run
+  after the ring test (``runs/release_1_2_bench.rst``). Mutants at both
+  levels, and a second draw over the changed modules, pass; a copy with one
+  REVISION tie swapped fails the bench.
+- The partition's ECO (``make eco-psb_port``): the synthesized cones of 111
+  changed and two new registers copied into the routed 1.1 partition, 225
+  dead gates swept, the two new flops scanned, 40 spare groups added, and
+  slew, setup and hold repaired on the change's nets alone, with every start
+  cell kept in place. Its configuration ``signoff/psb_port_eco.toml`` has a
+  frozen table and goals on the frozen figures, and equivalence against the
+  resynthesized netlist.
+- ``make compare-views`` sets the ECO'd partition's views beside 1.1's. Arcs
+  moved past 2 ps, so the top's ECO (``make eco-dolphin_psb``) repairs hold
+  with the new views at the ends that miss their margin (one buffer), and
+  adds 95 spare groups. Its configuration keeps the top's logic, placement,
+  pins and outline.
+- Spare groups of 13 cells (``spare_*``), placed by script from the
+  floorplan, never on an SRAM, its halo or a channel; the scan and floorplan
+  checks list spare flops apart (``runs/spare_cells.rst``,
+  ``doc/integration.rst``).
+- A change in metal alone, REVISION 1 to 2, rehearsed on the 1.2 partition
+  (``make eco-psb_port-metal``): frozen with its base layers, equivalent to the
+  REVISION 2 netlist, and timed (``runs/release_1_2.rst``).
+- ``make signoff`` now builds 1.1 from RTL, applies both ECOs and signs off
+  the ECO configurations; CI adds the patched partition's function checks.
+- The reduced case of the partition's shift-mode clock gate that sign-off
+  leaves unclocked is in ``tests/cases/shift_icg`` (``runs/shift_mode_untimed.rst``).
+
+Figures
+~~~~~~~
+
+The table of ``runs/release_1_2.rst`` sets every figure of 1.1 beside 1.2's.
+In short: sign-off setup +87.4 ps and hold +12.5 ps at the partition, +68.9 ps
+and +10.8 ps at the top; flat setup +56.1 ps and hold +11.6 ps at FF in both
+modes; 345,997 placed standard cells, 5,395 of them spares and 36,698 hold
+buffers; 46.75 mW a partition and 460.71 mW in all on the sustained window;
+IR at 1.25 times 0.63% and 0.68% summed, 1.08% and 1.14% at the worst point
+anywhere. The partition's frozen figures are 999 cells added, 225 removed,
+none resized or moved, and 1,370 nets rerouted.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+- Of the 1,370 nets that the partition's ECO rerouted, about 520 are
+  neighbours that the router ripped up, so the ECO does not reroute only the
+  changed nets. Holding every other wire was not tried.
+- The change's cells moved the ECO'd partition's boundary arcs by up to
+  80.7 ps at SS (ring inputs' setup) and the pass-through outputs by up to
+  23 ps, and ``ring_clk``'s register latency by 3.0 ps, so the top needed a
+  hold ECO.
+- The top's farthest logic row point lies 93.5 um from a spare group, in the
+  outer edge channel beside ``u_port4``; the partition's, 32.2 um, just over
+  the 30 um aimed.
+- The bench cannot show that a refused enable takes no copy, since the next
+  allowed enable copies again; it checks that traffic follows the new copy.
+  Nine mutants of the changed modules survive; each is argued in
+  ``runs/release_1_2_bench.rst``.
+- The rehearsal in metal ran only its frozen, equivalence and slack checks.
+- The misses of 1.1 below stand: the stock partition clock tree, the hold
+  buffer aims, the top's own register skew and the partition's shift-mode
+  clock gate that sign-off leaves unclocked.
+
 Release 1.1
 -----------
 

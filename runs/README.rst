@@ -10,8 +10,8 @@ sign-off; it is written by ``signoff run ... --record`` and compared by the
 sign-off's ``record`` check.
 
 Pictures: ``psb_port_final.png`` and ``dolphin_psb_final.png`` show the
-routed layouts that the last whole sign-off of each level read
-(``release_1_1.rst``). They
+routed 1.1 layouts that its release run read (``release_1_1.rst``); release
+1.2 changes them only by the ECOs' cells, shown in ``*_spares.png``. They
 are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
 (top) as
 ``build/LEVEL/reports/final.png`` by ``make route-LEVEL``, then cut down with
@@ -50,6 +50,13 @@ margin 3 ps                 sign-off [7]_   +95.2     0       +9.7    --        
 margin 9 ps, --record       sign-off        +87.0     0       +14.3   0         0      5,210     ``hold_recovery.rst``
 release 1.1, --release      sign-off        +87.0     0       +14.3   0         0      5,210     ``release_1_1.rst``
 designed tree 3, rebuilt    routed          +74.6     0       +13.2   5         0      11,668    ``psb_port_clock_design.rst``
+ECO, first round            routed          -124.0    --      +14.6   --        0      --        ``release_1_2.rst``
+ECO, setup repair           routed          +69.6     0       +14.6   --        0      --        ``release_1_2.rst``
+ECO, opens and a shift      sign-off [13]_  +87.7     0       +14.3   --        --     5,279     ``release_1_2.rst``
+ECO off the channels        routed          +70.0     0       +12.7   --        0      --        ``release_1_2.rst``
+ECO, --record               sign-off        +87.4     0       +12.5   --        0      5,279     ``release_1_2.rst``
+REVISION 2 in metal         sign-off [14]_  +87.4     0       +12.5   --        --     --        ``release_1_2.rst``
+release 1.2, 416400a, PASS  sign-off        +87.4     0       +12.5   --        0      5,279     ``release_1_2.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb
@@ -85,6 +92,10 @@ release 1.1, 8dae4d2 [12]_  sign-off        +73.4     0       +10.8   --        
 release 1.1, 2e9188a, PASS  sign-off        +73.4     0       +10.8   --        0      9,330     ``release_1_1.rst``
 drc draws, seeds 1 to 3     sign-off [9]_   --        --      --      --        0      --        ``release_1_1.rst``
 release 1.2 spare cells     routed          +56.1     0       +11.6   --        0      --        ``spare_cells.rst``
+ECO, hold padding           routed          -2.4      --      +7.1    --        --     --        ``release_1_2.rst``
+ECO, HB1 on one miss        sign-off [15]_  +56.8     0       +10.8   --        --     9,441     ``release_1_2.rst``
+ECO, BUFx2 there            sign-off [16]_  +68.9     0       +10.8   --        --     --        ``release_1_2.rst``
+release 1.2, 416400a, PASS  sign-off        +68.9     0       +10.8   --        0      9,441     ``release_1_2.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 .. [2] gcells over capacity after the global-route repairs (1,416 on the stock
@@ -100,3 +111,10 @@ release 1.2 spare cells     routed          +56.1     0       +11.6   --        
 .. [11] ``--only electrical,slack``.
 .. [12] faults: the disk filled, and the project could not be copied; every
    other check passed.
+.. [13] ``--only`` every check but coverage, mutants, gatesim, drc, lvs,
+   levels, faults and record; failed frozen (one start cell moved, the spare
+   flops not listed), parasitics (22 open nets) and power and ir (unescaped
+   names).
+.. [14] ``--only frozen,equiv,slack``.
+.. [15] ``--only`` the checks of the top's record rows, ``--record``.
+.. [16] ``--only slack,frozen --record``.

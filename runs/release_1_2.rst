@@ -126,3 +126,90 @@ netlist::
 The rehearsal is not part of the release, and its other checks were not run.
 The bench, which expects REVISION 1 unless given ``+revision=2``, was not run
 on it.
+
+The release run
+---------------
+
+A fresh clone of ``416400a`` beside the project, with an empty build folder,
+ran ``make signoff SIGNOFF_ARGS=--release``. It built both 1.1 levels from
+the RTL, the partition's ECO (its ``final.def`` equal, byte for byte, to the
+working build's), the views comparison, the top's ECO with its one hold
+buffer, then signed off both ECO configurations and ran the own checks, the
+IR drop at 1.25 times peak power and the memory BIST on the ECO'd layouts, in
+157 minutes (beside a CI run of the same commit for its first 20)::
+
+    SIGNOFF PASS psb_port_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  frozen       6 of 6 items passed, 85 s
+    PASS  faults       6 of 6 items passed, 314 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dolphin_psb_eco: 32 passed; not applicable: antenna, rebuilt
+    PASS  frozen       5 of 5 items passed, 287 s
+    PASS  slack        45 of 45 items passed, 644 s
+    PASS  drc          3 of 3 items passed, 6125 s
+    figures: ... cell_area_um2=9441.1 ... power_mw=460.71 ... setup_slack_ns=0.068888 hold_slack_ns=0.01077 ...
+    scan shift psb_port: pass (8 chains, 6 patterns)
+    scan shift dolphin_psb: pass (72 chains, 6 patterns)
+    flat func  setup ss  WNS     56.1 ps  TNS        0.0 ps  pass
+    flat func  hold  ff  WNS     11.6 ps  TNS        0.0 ps  pass
+    sum VDD: 2.97 + 1.43 = 4.40 mV (0.63%), at most 3%
+    block VSS: worst anywhere 7.96 mV (1.14%), the top's own worst, at rebuffer79772
+    ir-peak: pass
+    mbist_final: test fault, 0 errors
+    signoff: both ECO'd levels and the own checks passed
+
+The partition's faults are its five own checks on the ECO'd layout (scan
+flush, reset from X, flat timing, targets, floorplan) and the swapped REVISION
+tie; the top's are the IR drop at 1.25 times and the memory BIST. The figures
+that the record check compared were written before it by the runs above
+(the partition's whole ``--record`` run, the top's ``--only`` runs).
+
+1.1 against 1.2
+---------------
+
+Release 1.1's figures are those of ``release_1_1.rst``; 1.2's come from the
+release run, its cell counts from ``make cells`` on its ECO'd layouts and its
+clock figures from ``scripts/targets.tcl`` and the layouts' reports.
+
+=============================================  ===================  ===================
+Figure                                         1.1                  1.2
+=============================================  ===================  ===================
+placed cells, partition (each)                 32,266               33,040
+  logic, flops, gates                          24,517               24,769
+  spare cells                                  0                    520 (40 groups)
+  clock tree / repeaters / port buffers        836 / 1,896 / 1,988  836 / 1,895 / 1,988
+  hold buffers                                 3,029                3,032
+placed cells, top (own)                        80,441               81,677
+  spare cells                                  0                    1,235 (95 groups)
+  hold buffers                                 12,441               12,442
+placed cells, whole block                      338,569              345,997
+spares, share of placed cells                  --                   1.57% partition, 1.51% top
+spare leakage at TT                            --                   41.0 nW partition, 97.3 nW top
+standard-cell area, partition / top (um2)      5,209.7 / 9,330.2    5,278.5 / 9,441.1
+power, partition, window (mW)                  46.73                46.75
+  clock / sequential / combinational           2.35 / 4.15 / 4.35   2.36 / 4.15 / 4.36
+  macro / leakage                              35.88 / 1.32         35.88 / 1.32
+power, whole block, window (mW)                460.55               460.71
+IR at 1.25 times, sum at the pins VDD / VSS    0.63% / 0.68%        0.63% / 0.68%
+IR at 1.25 times, worst anywhere VDD / VSS     1.08% / 1.14%        1.08% / 1.14%
+setup / hold at sign-off, partition (ps)       +87.0 / +14.3        +87.4 / +12.5
+setup / hold at sign-off, top (ps)             +73.4 / +10.8        +68.9 / +10.8
+flat setup SS / hold FF, func and shift (ps)   +56.1 / +11.6        +56.1 / +11.6
+partition clk registers, SS (ps)               313.7 to 338.8       313.8 to 338.8
+partition register skew SS / FF (ps)           25.1 / 12.6          25.0 / 12.6
+partition ring_clk registers, SS (ps)          108.0 to 114.6       111.0 to 117.1
+flat clk, registers and SRAMs, SS / FF (ps)    83.9 / 55.4          84.7 / 55.8
+clock-tree slew, worst (ps)                    52.2 / 53.8          52.2 / 53.8
+frozen, partition: added / removed / resized   --                   999 / 225 / 0 / 0
+  / moved
+frozen, partition: nets rerouted               --                   1,370
+frozen, top                                    --                   5 of 5 kept (logic,
+                                                                    placement, pins,
+                                                                    outline; 1,235 spare
+                                                                    and 1 hold cell added)
+sign-off wall time, release run                129.7 min            157 min (with both
+                                                                    ECOs)
+=============================================  ===================  ===================
+
+The shares of spare cells count them among the level's placed cells. The
+top's own register skew and the flat ``ring_clk`` spread were not measured
+again on 1.2's layouts beyond the targets above.
