@@ -57,6 +57,9 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# REVISION's tie pairs and gates stay, so that each bit can be stepped in metal
+set_dont_touch [get_cells -hierarchical {*u_revision.u_tie_high *u_revision.u_tie_low *u_revision.u_gate}]
+
 synthesize -effort high -stages $out/stages
 write_netlist $out/synth.v
 
