@@ -8,7 +8,7 @@ include tools/checks.mk
 -include model/model.mk
 include ci.mk
 include signoff.mk
-include eco.mk
+include bench.mk
 include faults.mk
 -include tools/ir.mk
 -include tools/mbist.mk
@@ -16,8 +16,6 @@ include faults.mk
 -include tools/cells.mk
 -include tools/hold.mk
 -include tools/designed_clock.mk
--include tools/eco.mk
--include tools/eco_top.mk
 
 .PHONY: synth-psb_port floorplan-psb_port place-psb_port ci-flow equiv-psb_port \
 	check-floorplan-psb_port early-psb_port early-dolphin_psb early-dolphin_psb-placed sim model

@@ -17,6 +17,7 @@
     "rtl/psb_ingress.sv",
     "rtl/psb_egress.sv",
     "rtl/psb_regs.sv",
+    "rtl/psb_revision_bit.sv",
     "rtl/psb_ring_node.sv",
     "rtl/psb_port.sv",
     "rtl/psb_reset_sync.sv",
@@ -56,8 +57,8 @@
   "bench": {
     "top": "psb_tb",
     "files": [
-      "tb/psb_tb_pkg.sv",
-      "tb/psb_tb.sv"
+      "build/bench/tb/psb_tb_pkg.sv",
+      "build/bench/tb/psb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -72,7 +73,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring",
+      "+test=ring +config_check",
       "+test=mbist",
       "+test=mbist_fault +sram_fault"
     ]

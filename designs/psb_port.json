@@ -17,6 +17,7 @@
     "rtl/psb_ingress.sv",
     "rtl/psb_egress.sv",
     "rtl/psb_regs.sv",
+    "rtl/psb_revision_bit.sv",
     "rtl/psb_ring_node.sv",
     "rtl/psb_port.sv"
   ],
@@ -56,8 +57,8 @@
       "rtl/psb_xbar_source_stage.sv",
       "rtl/psb_xbar_dest_stage.sv",
       "rtl/dolphin_psb.sv",
-      "tb/psb_tb_pkg.sv",
-      "tb/psb_tb.sv"
+      "build/bench/tb/psb_tb_pkg.sv",
+      "build/bench/tb/psb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -73,7 +74,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring",
+      "+test=ring +config_check",
       "+test=mbist",
       "+test=mbist_fault +sram_fault"
     ]

@@ -328,6 +328,7 @@ module dolphin_psb
     .clk          (clk),
     .rst_n        (top_rst_n),
     .phase        (phase),
+    .test_mode    (test_mode),
     .depth        (alloc_depth),
     .credit       (alloc_credit),
     .open         (alloc_open),

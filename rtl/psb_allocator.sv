@@ -2,7 +2,9 @@
 // every destination and class. The match is one round of request, grant and accept, all computed
 // in parallel in phase 1 on inputs registered at the end of phase 0, and registered at the end of
 // phase 1. Each destination grants one requesting source and each source accepts one granting
-// destination, both from rotating pointers that move only on an accepted grant, as in iSLIP.
+// destination, both from rotating pointers that move only on an accepted grant, as in iSLIP. The
+// class of each (destination, source) pair comes from that pair's own rotating class pointer, so
+// the source and class rotations never lock together.
 //
 // Depth rule. A queue granted at the end of phase 1 of slot n is dequeued by its partition at the
 // end of phase 1 of slot n+1, so the depth registered at the end of phase 0 of slot n+1 still counts
@@ -16,6 +18,7 @@ module psb_allocator
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                phase,
+  input  logic                                test_mode,
 
   // From the partitions
   input  logic [PORTS-1:0][2*QUEUES-1:0]      depth,
@@ -42,7 +45,7 @@ module psb_allocator
   logic [PORTS-1:0][CLASSES-1:0]       match_class;
   logic [PORTS-1:0][PORT_W-1:0]        grant_pointer;
   logic [PORTS-1:0][PORT_W-1:0]        accept_pointer;
-  logic [PORTS-1:0][1:0]               class_pointer;
+  logic [PORTS-1:0][PORTS-1:0][1:0]    class_pointer;
 
   // Request and grant, indexed [destination][source]
   logic [PORTS-1:0][PORTS-1:0][CLASSES-1:0] eligible;
@@ -164,7 +167,7 @@ module psb_allocator
       end
 
       assign request[d][s] = |eligible[d][s];
-      assign pair_class[d][s] = class_from(eligible[d][s], class_pointer[d]);
+      assign pair_class[d][s] = class_from(eligible[d][s], class_pointer[d][s]);
     end
   end
 
@@ -218,7 +221,11 @@ module psb_allocator
       for (int d = 0; d < PORTS; d++) begin
         if (|match[d]) begin
           grant_pointer[d] <= encode(match[d]) + PORT_W'(1);
-          class_pointer[d] <= encode_class(match_class[d]) + 2'd1;
+        end
+        for (int s = 0; s < PORTS; s++) begin
+          if (match[d][s]) begin
+            class_pointer[d][s] <= encode_class(match_class[d]) + 2'd1;
+          end
         end
       end
       for (int s = 0; s < PORTS; s++) begin
@@ -246,21 +253,28 @@ module psb_allocator
     end
   end
 
-  // Assertions wait for a reset held over four edges. From power-up, the top's reset synchronizer
-  // and pipeline can give a unit a reset pulse of a cycle or two before the real one, with
-  // the rest of the design still unreset. Only assertions read these, so synthesis removes them.
+  // Assertions wait for a reset held over four edges with test_mode low. From power-up, the top's
+  // reset synchronizer and pipeline can give a unit a reset pulse of a cycle or two before the real
+  // one, with the rest of the design still unreset. test_mode disarms them until such a reset,
+  // because scan shift leaves every register arbitrary. Only assertions read these, so synthesis
+  // removes them.
   logic [3:0] reset_history = '1;
   logic       asserts_armed = 1'b0;
   always @(posedge clk) begin
-    reset_history <= {reset_history[2:0], rst_n};
-    if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '1;
+      asserts_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[2:0], rst_n};
+      if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    end
   end
 
   // A grant never reaches beyond the depth that its match saw
   for (genvar d = 0; d < PORTS; d++) begin : g_check
     for (genvar s = 0; s < PORTS; s++) begin : g_source
       for (genvar c = 0; c < CLASSES; c++) begin : g_class
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
           phase & pick[d][s] & pick_class[d][c]
           |-> (depth_q[s][2*(CLASSES*d+c) +: 2] >= ((match[d][s] & match_class[d][c]) ? 2'd2 : 2'd1)));
       end
@@ -269,7 +283,7 @@ module psb_allocator
 
   // One source for each destination and one destination for each source
   for (genvar p = 0; p < PORTS; p++) begin : g_single
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                      $onehot0(pick[p]) & $onehot0(accept[p]));
   end
 

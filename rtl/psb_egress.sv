@@ -252,21 +252,28 @@ module psb_egress
     end
   end
 
-  // Assertions wait for a reset held over four edges. From power-up, the top's reset synchronizer
-  // and pipeline can give a unit a reset pulse of a cycle or two before the real one, with
-  // the rest of the design still unreset. Only assertions read these, so synthesis removes them.
+  // Assertions wait for a reset held over four edges with test_mode low. From power-up, the top's
+  // reset synchronizer and pipeline can give a unit a reset pulse of a cycle or two before the real
+  // one, with the rest of the design still unreset. test_mode disarms them until such a reset,
+  // because scan shift leaves every register arbitrary. Only assertions read these, so synthesis
+  // removes them.
   logic [3:0] reset_history = '1;
   logic       asserts_armed = 1'b0;
   always @(posedge clk) begin
-    reset_history <= {reset_history[2:0], rst_n};
-    if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '1;
+      asserts_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[2:0], rst_n};
+      if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    end
   end
 
   // Grants come in phase 0 and first beats from the crossbar in phase 1
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    alloc_grant_valid |-> !phase);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    xbar_in_valid && xbar_in_first |-> phase);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) tx_valid |-> tx_active);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed) tx_valid |-> tx_active);
 
 endmodule

@@ -7,6 +7,7 @@ module psb_free_lines
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   // Take of take_line, phase 1
   input  logic              take,
@@ -96,20 +97,27 @@ module psb_free_lines
     take_line <= {first_group, group_lowest[first_group]};
   end
 
-  // Assertions wait for a reset held over four edges. From power-up, the top's reset synchronizer
-  // and pipeline can give a unit a reset pulse of a cycle or two before the real one, with
-  // the rest of the design still unreset. Only assertions read these, so synthesis removes them.
+  // Assertions wait for a reset held over four edges with test_mode low. From power-up, the top's
+  // reset synchronizer and pipeline can give a unit a reset pulse of a cycle or two before the real
+  // one, with the rest of the design still unreset. test_mode disarms them until such a reset,
+  // because scan shift leaves every register arbitrary. Only assertions read these, so synthesis
+  // removes them.
   logic [3:0] reset_history = '1;
   logic       asserts_armed = 1'b0;
   always @(posedge clk) begin
-    reset_history <= {reset_history[2:0], rst_n};
-    if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '1;
+      asserts_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[2:0], rst_n};
+      if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    end
   end
 
   // A line is handed out only while free, and returned only while held
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) take |-> free[take_line]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed) take |-> free[take_line]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    release_valid |-> !free[release_line]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) !(take && release_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed) !(take && release_valid));
 
 endmodule

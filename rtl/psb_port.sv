@@ -244,7 +244,9 @@ module psb_port
     .core_enabled    (core_enabled)
   );
 
-  psb_regs u_regs (
+  psb_regs #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES)
+  ) u_regs (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
@@ -356,6 +358,7 @@ module psb_port
   psb_free_lines u_free_lines (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .take          (take),
     .take_line     (take_line),
     .release_valid (release_valid),
@@ -365,6 +368,7 @@ module psb_port
   psb_pools u_pools (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .pool_rsv      (pool_rsv),
     .pool_shared   (pool_shared),
     .take          (take),
@@ -382,6 +386,7 @@ module psb_port
   ) u_tracker (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .phase         (phase),
     .scan_en       (scan_en),
     .cfg_rsv_req   (track_rsv_req),
@@ -430,6 +435,7 @@ module psb_port
   psb_queues u_queues (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .phase       (phase),
     .scan_en     (scan_en),
     .enq_maybe   (enq_maybe),
@@ -459,6 +465,7 @@ module psb_port
   psb_store u_store (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .phase       (phase),
     .write_valid (take),
     .write_line  (take_line),

@@ -9,6 +9,7 @@ module psb_queues
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                phase,
   input  logic                scan_en,
 
@@ -248,32 +249,39 @@ module psb_queues
     .bist_error  (bist_error)
   );
 
-  // Assertions wait for a reset held over four edges. From power-up, the top's reset synchronizer
-  // and pipeline can give a unit a reset pulse of a cycle or two before the real one, with
-  // the rest of the design still unreset. Only assertions read these, so synthesis removes them.
+  // Assertions wait for a reset held over four edges with test_mode low. From power-up, the top's
+  // reset synchronizer and pipeline can give a unit a reset pulse of a cycle or two before the real
+  // one, with the rest of the design still unreset. test_mode disarms them until such a reset,
+  // because scan shift leaves every register arbitrary. Only assertions read these, so synthesis
+  // removes them.
   logic [3:0] reset_history = '1;
   logic       asserts_armed = 1'b0;
   always @(posedge clk) begin
-    reset_history <= {reset_history[2:0], rst_n};
-    if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '1;
+      asserts_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[2:0], rst_n};
+      if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    end
   end
 
   // A grant always finds a line in its queue
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    deq_valid |-> depth[deq_queue] != 2'd0);
 
   // Links and grants in phase 1, descriptor writes in phase 0, so one write a slot
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    (enq_valid || deq_valid) |-> phase);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) enq_valid |-> enq_maybe);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed) desc_write_valid |-> !phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed) enq_valid |-> enq_maybe);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed) desc_write_valid |-> !phase);
 
   // The descriptor SRAM is never read and written in one cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    !(desc_write_valid && refill_read));
 
   // A line is linked only into a queue that does not already end with it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
     enq_valid && depth[enq_queue] != 2'd0 |-> tail[enq_queue][LINE_W-1:0] != enq_line);
 
 endmodule

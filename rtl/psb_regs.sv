@@ -5,7 +5,9 @@
 // fallen, so every rise of alloc_open comes with a rise of tx_active.
 module psb_regs
   import psb_pkg::*;
-(
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
@@ -62,6 +64,11 @@ module psb_regs
   localparam logic [23:0] HOSTMAP_HALF_RESET = {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
   logic        enable;
+  logic        config_refused;
+  logic        config_ok;
+  logic        enable_refused;
+  logic [10:0] pool_lines;
+  logic [6:0]  track_entries;
   logic        write_ctrl;
   logic        write_unmatched;
   logic        take_copy;
@@ -72,14 +79,33 @@ module psb_regs
 
   assign write_ctrl = core_req & core_write & (core_addr == ADDR_CTRL);
   assign write_unmatched = core_req & core_write & (core_addr == ADDR_UNMATCHED);
-  assign take_copy = write_ctrl & core_wdata[0] & ~enable;
+
+  // Configuration check at the enable, on the registers that the copy takes. NDR needs a reserved
+  // line: held requests keep their shared lines until their write's NDR has left, so with none
+  // reserved they can fill the shared pool and keep that NDR out for good.
+  assign pool_lines = 11'(cfg_pool_rsv[7:0]) + 11'(cfg_pool_rsv[15:8]) + 11'(cfg_pool_rsv[23:16]) + 11'(cfg_pool_rsv[31:24]) + 11'(cfg_pool_shared);
+  assign track_entries = 7'(cfg_track_rsv[5:0]) + 7'(cfg_track_rsv[13:8]);
+  assign config_ok = (pool_lines <= 11'd256) & (track_entries < 7'(TRACKER_ENTRIES)) & (cfg_pool_rsv[23:16] != 8'd0);
+  assign take_copy = write_ctrl & core_wdata[0] & ~enable & config_ok;
+  assign enable_refused = write_ctrl & core_wdata[0] & ~enable & ~config_ok;
 
   // Enable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
     end else if (write_ctrl) begin
-      enable <= core_wdata[0];
+      enable <= core_wdata[0] & (enable | config_ok);
+    end
+  end
+
+  // Refused enable, sticky; a refusal wins over a clear in the same write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_refused <= 1'b0;
+    end else if (enable_refused) begin
+      config_refused <= 1'b1;
+    end else if (write_ctrl & core_wdata[2]) begin
+      config_refused <= 1'b0;
     end
   end
 
@@ -143,7 +169,7 @@ module psb_regs
     core_rdata = '0;
     core_error = 1'b0;
     unique case (core_addr)
-      ADDR_CTRL: core_rdata = {31'd0, enable};
+      ADDR_CTRL: core_rdata = {29'd0, config_refused, 1'b0, enable};
       ADDR_BIST: begin
         core_rdata = {28'd0, bist_refused, bist_fail, bist_done, bist_busy};
         core_error = core_write;

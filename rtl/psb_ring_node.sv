@@ -98,6 +98,8 @@ module psb_ring_node
   logic                   ring_write_ok;
   logic                   config_space;
   logic [RING_DATA_W-1:0] ring_rdata;
+  logic                   id_select;
+  logic [7:0]             revision_read;
 
   // Access finish
   logic                   finish;
@@ -108,6 +110,20 @@ module psb_ring_node
   assign mine = ring_in_valid & ~ring_in_resp & (ring_in_port == port_id) & ~busy;
   assign core_space = (ring_in_addr == ADDR_CTRL) | (ring_in_addr == ADDR_BIST) | (ring_in_addr == ADDR_LINES) | (ring_in_addr == ADDR_UNMATCHED);
   assign config_space = (ring_in_addr >= ADDR_POOL_RSV) & (ring_in_addr <= ADDR_HOSTMAP_HI);
+
+  // REVISION, one kept gate and tie pair a bit, so that it can be stepped in metal
+  localparam logic [7:0] REVISION = 8'd2;
+
+  assign id_select = ring_in_addr == ADDR_ID;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    psb_revision_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_revision (
+      .select   (id_select),
+      .read_bit (revision_read[bit_index])
+    );
+  end
 
   // Ring-domain registers
   always_comb begin
@@ -123,6 +139,7 @@ module psb_ring_node
       ADDR_HOSTMAP_HI: ring_rdata = {8'd0, hostmap[47:24]};
       default: ring_read_ok = 1'b0;
     endcase
+    ring_rdata[23:16] = ring_rdata[23:16] | revision_read;
   end
 
   // Configuration is writable only while the core's enable is seen low
@@ -293,9 +310,10 @@ module psb_ring_node
   assign core_addr = held_addr;
   assign core_wdata = held_wdata;
 
-  // Read data stays still while ack is high
+  // Read data loads with ack, only while the core is out of reset, and stays still while ack is
+  // high and through a core reset, so the ring side never reads a register held in reset
   always_ff @(posedge clk) begin
-    if (core_req) begin
+    if (core_req & rst_n) begin
       hold_rdata <= core_rdata;
       hold_error <= core_error;
     end

@@ -7,6 +7,7 @@ module psb_store
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              phase,
 
   // Write, beat 0 in phase 1 (write_bank is its k), beat 1 in phase 0
@@ -120,22 +121,29 @@ module psb_store
 
   assign read_data = data_bank ? bank_data[1] : bank_data[0];
 
-  // Assertions wait for a reset held over four edges. From power-up, the top's reset synchronizer
-  // and pipeline can give a unit a reset pulse of a cycle or two before the real one, with
-  // the rest of the design still unreset. Only assertions read these, so synthesis removes them.
+  // Assertions wait for a reset held over four edges with test_mode low. From power-up, the top's
+  // reset synchronizer and pipeline can give a unit a reset pulse of a cycle or two before the real
+  // one, with the rest of the design still unreset. test_mode disarms them until such a reset,
+  // because scan shift leaves every register arbitrary. Only assertions read these, so synthesis
+  // removes them.
   logic [3:0] reset_history = '1;
   logic       asserts_armed = 1'b0;
   always @(posedge clk) begin
-    reset_history <= {reset_history[2:0], rst_n};
-    if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '1;
+      asserts_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[2:0], rst_n};
+      if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    end
   end
 
   // Starts only in phase 1, and no bank is read and written in one cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    (write_valid || read_valid) |-> phase);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    !(bank_write[0] && bank_read[0]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                    !(bank_write[1] && bank_read[1]));
 
 endmodule

@@ -9,6 +9,7 @@ module psb_tracker
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 phase,
   input  logic                 scan_en,
 
@@ -579,33 +580,40 @@ module psb_tracker
     return intact && !walking && owner == ENTRIES - 1;
   endfunction
 
-  // Assertions wait for a reset held over four edges. From power-up, the top's reset synchronizer
-  // and pipeline can give a unit a reset pulse of a cycle or two before the real one, with
-  // the rest of the design still unreset. Only assertions read these, so synthesis removes them.
+  // Assertions wait for a reset held over four edges with test_mode low. From power-up, the top's
+  // reset synchronizer and pipeline can give a unit a reset pulse of a cycle or two before the real
+  // one, with the rest of the design still unreset. test_mode disarms them until such a reset,
+  // because scan shift leaves every register arbitrary. Only assertions read these, so synthesis
+  // removes them.
   logic [3:0] reset_history = '1;
   logic       asserts_armed = 1'b0;
   always @(posedge clk) begin
-    reset_history <= {reset_history[2:0], rst_n};
-    if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '1;
+      asserts_armed <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[2:0], rst_n};
+      if (reset_history == 4'b0000) asserts_armed <= 1'b1;
+    end
   end
 
-  youngest_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  youngest_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                                      $onehot0(match));
-  completion_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  completion_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                                        $onehot0(hit));
-  sram_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  sram_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                                      !(write_pending_q && pop_valid_q));
-  admit_free_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  admit_free_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                                       admit |-> $onehot(alloc & ~valid_q));
-  dequeue_linked : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  dequeue_linked : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                                     dequeue |-> $onehot(dequeued & valid_q & ~sent_q));
-  pools_counted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  pools_counted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                                    $countones(valid_q) + int'(req_return_cpl_q) + int'(rwd_return_cpl_q)
                                    + int'(shared_return_cpl_q) + int'(rwd_return_release_q) + int'(shared_return_release_q)
                                    == int'(req_used_q) + int'(rwd_used_q) + int'(shared_used_q));
-  releasing_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  releasing_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                                     (releasing_q & ~(valid_q & held_q)) == '0);
-  lists_consistent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !asserts_armed)
+  lists_consistent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0 || !asserts_armed)
                                       lists_intact());
 
 endmodule
