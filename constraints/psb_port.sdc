@@ -111,8 +111,9 @@ set request [get_cells {u_ring_node.held_write* u_ring_node.held_addr* u_ring_no
 set_max_delay 1250 -ignore_clock_latency -from $request -to [get_clocks clk]
 set_false_path -hold -from $request -to [get_clocks clk]
 
-# The read data and error are loaded with the core's ack and held while ack is high, so the ring
-# side samples them only once the synchronized ack has risen.
+# The read data and error are loaded with the core's ack, never while the core is in reset, and
+# held while ack is high and through a core reset, so the ring side samples them only once the
+# synchronized ack has risen.
 set response [get_cells {u_ring_node.hold_rdata* u_ring_node.hold_error*}]
 set_max_delay 1250 -ignore_clock_latency -from $response -to [get_clocks ring_clk]
 set_false_path -hold -from $response -to [get_clocks ring_clk]

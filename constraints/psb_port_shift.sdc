@@ -53,7 +53,8 @@ set_output_delay {*}$ring -min 0 $ring_out
 # Crossings between clk and ring_clk
 # The chains are one clock each, so in shift only the functional crossings remain, which the
 # functional constraints explain: two-flop psb_sync synchronizers, request fields held while req
-# is high, read data held while ack is high, and a configuration copied only while it is static.
+# is high, read data held while ack is high and through a core reset, and a configuration copied
+# only while it is static.
 # They are bounded to one shift period.
 set core_sync [get_cells u_ring_node.u_req_sync.meta*]
 set ring_sync [get_cells {u_ring_node.u_ack_sync.meta* u_ring_node.u_reset_sync.meta* u_ring_node.u_enabled_sync.meta*}]
@@ -67,7 +68,7 @@ set request [get_cells {u_ring_node.held_write* u_ring_node.held_addr* u_ring_no
 set_max_delay 10000 -ignore_clock_latency -from $request -to [get_clocks clk]
 set_false_path -hold -from $request -to [get_clocks clk]
 
-# Read data, stable while ack is high
+# Read data, stable while ack is high and through a core reset
 set response [get_cells {u_ring_node.hold_rdata* u_ring_node.hold_error*}]
 set_max_delay 10000 -ignore_clock_latency -from $response -to [get_clocks ring_clk]
 set_false_path -hold -from $response -to [get_clocks ring_clk]

@@ -12,7 +12,8 @@ foreach macro $macros {
 
 # The partition's own clock-domain crossings, under each copy, with the exceptions and reasons of
 # constraints/psb_port.sdc (synchronizer first stages, request fields held while req is high, read
-# data held while ack is high, configuration static while the port is enabled). The top's
+# data held while ack is high and through a core reset, configuration static while the port is
+# enabled). The top's
 # constraints don't reach inside the partitions.
 foreach partition $partitions {
     set core_sync [get_cells $partition/u_ring_node.u_req_sync.meta*]

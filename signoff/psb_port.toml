@@ -79,7 +79,7 @@ reason = "request fields loaded before req rises and held until ack has fallen; 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.hold_rdata", "u_ring_node.hold_error"]
-reason = "read data and error loaded with ack and held while ack is high; the ring side reads them on the synchronized ack"
+reason = "read data and error loaded with the core's ack, never while the core is in reset, and held while ack is high and through a core reset; the ring side reads them on the synchronized ack"
 
 [[crossing]]
 scheme = "qualified"
