@@ -1,14 +1,13 @@
 # The test command of the README, run by CI on a clean checkout (.ci/run)
 #
-# Function checks at both levels (lock, design, bench, coverage, mutants), the same on release 1.2's
-# patched partition with a second draw of mutants over the changed modules, the partition through
+# Function checks at both levels (lock, design, bench, coverage, mutants), the partition through
 # global placement and scan stitching with its constraint, macro and supply checks, the floorplan
 # and scan targets on the placed partition (and that check seen to fail on a bad DEF), equivalence
 # of the CI netlist with the RTL, and the early sign-off of each level.
 
 CI_CORES := 12
 
-.PHONY: ci ci-function ci-function-psb_port ci-function-dolphin_psb ci-function-psb_port_eco ci-layout \
+.PHONY: ci ci-function ci-function-psb_port ci-function-dolphin_psb ci-layout \
 	ci-floorplan-selftest
 
 # The function checks keep 12 cores, one level after the other; the layout part, which mostly runs
@@ -20,17 +19,12 @@ ci:
 ci-function:
 	$(MAKE) ci-function-dolphin_psb
 	$(MAKE) ci-function-psb_port
-	$(MAKE) ci-function-psb_port_eco
 
-ci-function-dolphin_psb:
+ci-function-dolphin_psb: bench-src
 	signoff run signoff/dolphin_psb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/dolphin_psb
 
-ci-function-psb_port:
+ci-function-psb_port: bench-src
 	signoff run signoff/psb_port.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/psb_port
-
-ci-function-psb_port_eco: eco-src
-	signoff run signoff/psb_port_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/psb_port_eco
-	signoff run signoff/psb_port_eco.toml -D mutants=change --only mutants -j $(CI_CORES) --out $(BUILD)/ci/psb_port_eco_change
 
 ci-layout: ci-flow check-floorplan-psb_port ci-floorplan-selftest equiv-psb_port early-psb_port early-dolphin_psb
 

@@ -16,30 +16,9 @@ SIGNOFF_ARGS :=
 # folder but its report, so the check is told where the two runs wrote their power tables
 SIGNOFF_ENV_TOP = IR_POWER=$(abspath $(IR_POWER))
 
-.PHONY: signoff signoff-build signoff-1.1 signoff-build-1.1
+.PHONY: signoff signoff-build
 
-# Release 1.2: the 1.1 levels built from RTL, the partition's ECO, the comparison of its views
-# with 1.1's, and the top's ECO; each ECO configuration signed off in turn, then the own checks,
-# the IR drop and the memory BIST on the ECO'd layouts, through the release 1.2 build folder
 signoff: signoff-build
-	rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/psb_port_eco.toml -j $(SIGNOFF_JOBS_PORT) $(SIGNOFF_ARGS) || echo "psb_port_eco: sign-off" >> $(SIGNOFF_MISSES)
-	$(SIGNOFF_ENV_TOP_ECO) signoff run signoff/dolphin_psb_eco.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) || echo "dolphin_psb_eco: sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k $(addprefix eco-checks-,$(CHECK_LEVELS)) || echo "own checks" >> $(SIGNOFF_MISSES)
-	$(MAKE) BUILD=$(ECO_VIEW) IR_POWER=$(ECO_VIEW)/signoff ir-peak || echo "IR drop at 1.25 times peak power" >> $(SIGNOFF_MISSES)
-	$(MAKE) BUILD=$(ECO_VIEW) mbist-final || echo "memory BIST on the final netlist" >> $(SIGNOFF_MISSES)
-	@if test -s $(SIGNOFF_MISSES); then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
-	@echo "signoff: both ECO'd levels and the own checks passed"
-
-SIGNOFF_ENV_TOP_ECO = IR_POWER=$(abspath $(ECO_VIEW))/signoff
-
-signoff-build: route-psb_port gds-psb_port views-psb_port route-dolphin_psb gds-dolphin_psb
-	$(MAKE) eco-psb_port
-	$(MAKE) compare-views
-	$(MAKE) eco-dolphin_psb eco-view
-
-# Release 1.1, as it was signed off
-signoff-1.1: signoff-build-1.1
 	rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/psb_port.toml -j $(SIGNOFF_JOBS_PORT) $(SIGNOFF_ARGS) || echo "psb_port: sign-off" >> $(SIGNOFF_MISSES)
 	$(SIGNOFF_ENV_TOP) signoff run signoff/dolphin_psb.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS) || echo "dolphin_psb: sign-off" >> $(SIGNOFF_MISSES)
@@ -49,5 +28,5 @@ signoff-1.1: signoff-build-1.1
 	@if test -s $(SIGNOFF_MISSES); then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: both levels and the own checks passed"
 
-# Partition to GDS with its views, then the top to GDS
-signoff-build-1.1: route-psb_port gds-psb_port views-psb_port route-dolphin_psb gds-dolphin_psb
+# The bench copy, then the partition to GDS with its views, then the top to GDS
+signoff-build: bench-src route-psb_port gds-psb_port views-psb_port route-dolphin_psb gds-dolphin_psb

@@ -130,3 +130,9 @@ command = "CHECK_DEF=build/psb_port/5_place.def make as-built-check-floorplan-ps
 says = "link_rx_valid on M4, not the west edge"
 needs = ["build/psb_port/5_place.def"]
 release = true
+
+# One REVISION bit on its other tie cell, as a wrong metal step would leave it (REVISION 0x12)
+[[fault]]
+name = "revision_tie_swapped"
+build = "sed -i 's/.VALUE (REVISION\\[bit_index\\])/.VALUE (REVISION[bit_index] ^ (bit_index == 4))/' rtl/psb_ring_node.sv && grep -q 'bit_index == 4' rtl/psb_ring_node.sv"
+fails = "bench"

@@ -15,6 +15,10 @@ switch $::env(STEP) {
     global {
         load_stage 6_cts
         set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+        # Spare groups for later changes in metal, legalized among the placed cells
+        source [file join [file dirname [info script]] spares.tcl]
+
         if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
         set_propagated_clock [all_clocks]
         set_wire_rc -clock -layer M5

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 switch $::env(STEP) {
     global {
         load_stage 6_cts
+
+        # Spare groups for later changes in metal, legalized among the placed cells
+        source [file join [file dirname [info script]] spares.tcl]
+
         set_propagated_clock [all_clocks]
         set_wire_rc -clock -layer M5
 
