@@ -27,7 +27,8 @@ PORT_PDN := flow/common.tcl flow/cuts.tcl flow/psb_port/pdn.tcl constraints/psb_
 PORT_PLACE := flow/common.tcl flow/cuts.tcl flow/psb_port/place.tcl flow/psb_port/scan.tcl constraints/psb_port.sdc
 PORT_CTS := flow/common.tcl flow/cuts.tcl flow/psb_port/cts.tcl flow/psb_port/scan.tcl flow/psb_port/port_buffers.tcl \
 	flow/psb_port/report.tcl constraints/psb_port.sdc
-PORT_ROUTE := flow/common.tcl flow/cuts.tcl flow/psb_port/route.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
+PORT_ROUTE := flow/common.tcl flow/cuts.tcl flow/psb_port/route.tcl flow/psb_port/report.tcl constraints/psb_port.sdc \
+	flow/spares.tcl flow/psb_port/spares.tcl
 PORT_FINISH := flow/common.tcl flow/cuts.tcl flow/psb_port/finish.tcl flow/psb_port/report.tcl constraints/psb_port.sdc
 PORT_VIEWS := flow/psb_port/views.tcl flow/cuts.tcl constraints/psb_port.sdc
 PORT_VIEW_FILES := $(addprefix $(PORT)/views/psb_port,.lef .v .sdc \

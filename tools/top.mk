@@ -27,7 +27,7 @@ TOP_BACK := flow/common.tcl flow/cuts.tcl flow/dolphin_psb/views.tcl flow/dolphi
 	flow/psb_port/report.tcl constraints/dolphin_psb.sdc tools/top_hook.tcl $(TOP_VIEWS)
 TOP_CLOCK := flow/dolphin_psb/clock.tcl flow/dolphin_psb/scan.tcl flow/psb_port/scan.tcl $(PORT)/reports/final.txt
 TOP_CTS := $(TOP_BACK) $(TOP_CLOCK) flow/dolphin_psb/cts.tcl
-TOP_ROUTE := $(TOP_BACK) $(TOP_CLOCK) flow/dolphin_psb/route.tcl
+TOP_ROUTE := $(TOP_BACK) $(TOP_CLOCK) flow/dolphin_psb/route.tcl flow/spares.tcl flow/dolphin_psb/spares.tcl
 TOP_ECO := $(TOP_BACK) flow/dolphin_psb/eco.tcl
 TOP_FINISH := $(TOP_BACK) flow/dolphin_psb/finish.tcl
 
