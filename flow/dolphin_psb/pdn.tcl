@@ -11,7 +11,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Stripes
-# The spine and channels repeat the partition's own grid (rails, M5 and M6 pairs every 5.4 um).
+# The spine and channels get rails and M5 and M6 pairs every 5.4 um, so their M5 is half as dense
+# as the partition's, whose M5 pairs are every 2.7 um.
 # M7 pairs every 10.8 um take a tenth of M7, which the crossbar shares in the spine. M8 and M9 carry
 # power alone: 1.5 um straps every 5 um leave 30% of each layer to each net, which keeps the
 # spread from a bump to the partitions within the top's share of the drop. The mesh is set off so
