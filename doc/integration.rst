@@ -89,7 +89,8 @@ spine. They are asynchronous to each other, and every path between them
 inside the block passes a two-flop synchronizer or a handshake held stable
 across it, so the two may come from unrelated sources. Each drives its own
 tree from the pin through the top into every partition. Both clocks must run
-while either reset is asserted.
+while either reset is asserted. ``ring_clk`` may run at any frequency up to
+that of ``clk``, and may stop while no ring access or reset is in progress.
 
 Layout figures: clock insertion from the pin to every clock pin, flat through
 the partitions, and the spread over the registers' and SRAMs' clock pins

@@ -113,10 +113,8 @@ the slot's first cycle.
   test mode, has a line for class ``c`` in its pool and a free line at all,
   has a tracker entry for ``c`` and a free entry at all (REQ and RWD only),
   and this slot does not link a released request.
-* Once the core reset is released, the first cycle of the first slot is the
-  fourth ``clk`` cycle after the synchronized reset reaches the partitions
-  (``spec.rst`` gives the pipeline). A bench should not count on the phase: it
-  should watch ``rx_ready``.
+* The Resets section gives the first slot after a core reset. A bench should
+  not count on the phase: it should watch ``rx_ready``.
 
 Transmit side
 -------------
@@ -173,6 +171,9 @@ while the access waits, the access fails, and whatever it wrote is cleared by
 that reset. An access cut off by a ring reset gets no response and may already
 have taken effect in the core.
 
+A core register access takes one ``clk`` cycle in the core: a read returns the
+register's value in that cycle, and a write takes effect at its end.
+
 Registers of each port
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -186,8 +187,7 @@ cleared by a core reset.
 Address  Name            Domain  Reset  Fields
 =======  ==============  ======  =====  ==========================================================
 0x00     CTRL            core    0      [0] ENABLE (rw). [1] BIST_START (w1, reads 0).
-                                        [2] CONFIG_REFUSED (w1c; set by a refused enable,
-                                        from release 1.2)
+                                        [2] CONFIG_REFUSED (w1c; set by a refused enable)
 0x01     STATUS          ring    0      [0] CORE_RESET_SEEN (w1c; set while the core is in reset).
                                         [1] CORE_IN_RESET (ro). [2] ENABLED (ro, the core's
                                         ENABLE as seen in the ring domain)
@@ -196,10 +196,10 @@ Address  Name            Domain  Reset  Fields
 0x04     UNMATCHED       core    0      [15:0] completions that matched no tracker entry (w1c
                                         on any write clears all, saturates at 0xFFFF)
 0x05     ID              ring    --     [2:0] port number, [15:8] tracker entries,
-                                        [23:16] REVISION (all ro; REVISION reads 1 from
-                                        release 1.2 and 0 before)
+                                        [23:16] REVISION (all ro; REVISION reads 2)
 0x10     POOL_RSV        ring    see    [7:0] REQ, [15:8] RWD, [23:16] NDR, [31:24] DRS:
-                                        lines reserved for each class (16 each)
+                                        lines reserved for each class (16 each); NDR at
+                                        least 1, the others may be 0
 0x11     POOL_SHARED     ring    192    [8:0] shared lines
 0x12     TRACK_RSV       ring    see    [5:0] entries reserved for REQ (8), [13:8] for RWD (8)
 0x13     HOSTMAP_LO      ring    see    [3k+2:3k] port of host k, k = 0 to 7 (host k to port k)
@@ -207,13 +207,21 @@ Address  Name            Domain  Reset  Fields
                                         port k)
 =======  ==============  ======  =====  ==========================================================
 
-The sum of the reserved lines and the shared lines must not exceed 256, and the
-reserved tracker entries must leave at least one shared entry. Up to release
-1.1 the block does not check these sums, and the results of a larger setting
-are not defined. From release 1.2 the port refuses to open with such a
-setting, as the next section describes. Both limits are inclusive, so the
-reset setting (4 x 16 + 192 = 256 lines, and 8 + 8 = 16 of 32 tracker
-entries) is allowed.
+Bits outside the fields are not stored and read 0.
+
+The sum of the reserved lines and the shared lines must not exceed 256, the
+reserved tracker entries must leave at least one shared entry, and NDR must
+have at least one reserved line. The port refuses to open with any other
+setting, as the next section describes. The limits are inclusive, so the reset
+setting (4 x 16 + 192 = 256 lines, and 8 + 8 = 16 of 32 tracker entries) is
+allowed. NDR needs its reserved line because a held request keeps its shared
+line until its write's NDR has left, so held requests can fill the shared pool
+of the port where that NDR enters. A zero reservation of REQ, RWD or DRS only
+delays that class, since held requests leave once their write's NDR arrives.
+
+REVISION tells the releases apart: 0 (releases 1.0 and 1.1) checks no
+setting, 1 (release 1.2) allows an NDR reservation of 0, and 2 behaves as this
+document describes.
 
 Enabling and disabling a port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,9 +238,9 @@ other ports still leave. ``tx_active`` falls on the 17th ``clk`` edge after the
 edge that takes the write of ENABLE = 0, so it is first low 17 or 18 cycles
 after the last cycle in which ``rx_ready`` was high.
 
-From release 1.2 the write that would set ENABLE from 0 to 1 is refused when
-the four fields of POOL_RSV plus POOL_SHARED exceed 256, or when REQ + RWD of
-TRACK_RSV reach ``TRACKER_ENTRIES`` (32). The check reads the configuration
+The write that would set ENABLE from 0 to 1 is refused when the four fields of
+POOL_RSV plus POOL_SHARED exceed 256, when REQ + RWD of TRACK_RSV reach
+``TRACKER_ENTRIES`` (32), or when the NDR field of POOL_RSV is 0. The check reads the configuration
 registers in the cycle of the write, as the copy would. A refused write leaves
 ENABLE at 0, so STATUS.ENABLED stays 0 and the port stays closed, takes no
 copy (the core keeps its previous one), and sets CONFIG_REFUSED. The write's
@@ -240,14 +248,15 @@ other fields act as they would on an allowed write: BIST_START still starts
 a test, judged on the state before the write. CONFIG_REFUSED is sticky. It is
 cleared by a CTRL write with bit 2 set or by ``rst_n``, and a ring reset alone
 leaves it. A refused write that also sets bit 2 leaves CONFIG_REFUSED set. An
-allowed enable behaves exactly as in release 1.1, during memory BIST too, and
-leaves CONFIG_REFUSED as it was. Writing ENABLE = 1 to an enabled port is not
+allowed enable opens the port as above, during memory BIST too, and leaves
+CONFIG_REFUSED as it was unless the same write sets bit 2. Writing ENABLE = 1 to an enabled port is not
 checked and still changes nothing.
 
 Examples: with POOL_RSV = 0x1010_1010 and POOL_SHARED = 192 (256 lines) an
 enable is allowed, and with POOL_SHARED = 193 (257 lines) it is refused. With
 TRACK_RSV REQ = 16 and RWD = 15 (31 entries) it is allowed, with 16 + 16 (32)
-it is refused, and so is 63 + 63. A ring reset that lands in the ring cycle of
+it is refused, and so is 63 + 63. POOL_RSV = 0x0001_0000 with POOL_SHARED = 4
+is allowed, and POOL_RSV = 0x0000_0000 is refused. A ring reset that lands in the ring cycle of
 an ENABLE write can change the configuration between the check and the copy,
 so the check promises nothing then, as a cut-off access promises nothing.
 
@@ -285,10 +294,12 @@ clock edge. The clocks must run during a reset.
 Reset           Effect of that reset alone                                     Minimum assertion
 ==============  =============================================================  ==========================
 ``rst_n``       every line, queue, tracker entry, credit count and port        16 ``clk`` cycles and
-                enable is cleared, flits in flight are lost, ``rx_ready`` and  4 ``ring_clk`` cycles
-                ``tx_active`` are low; configuration is kept;
-                CORE_RESET_SEEN is set; a ring access to a core register
-                fails; the pass-through bus keeps running
+                enable is cleared, flits in flight are lost (a flit whose      4 ``ring_clk`` cycles
+                first beat has left loses its second beat, and ``tx_active``
+                falls in the same cycle), ``rx_ready`` and ``tx_active`` are
+                low; configuration is kept; CORE_RESET_SEEN is set; a ring
+                access to a core register fails; the pass-through bus keeps
+                running
 ``ring_rst_n``  a ring access in progress is lost with no response, and the    4 ``ring_clk`` cycles
                 configuration returns to its reset values; traffic goes on
                 with the copy taken at the last enable
@@ -296,10 +307,11 @@ Reset           Effect of that reset alone                                     M
 
 No port takes a transfer while the logic behind it is in reset:
 ``rx_ready`` is low during a core reset and until the port is enabled, and
-``ring_req_ready`` is low during a ring reset. ``rx_ready``, ``tx_active`` and
-the ``tx`` outputs are low from the third ``clk`` edge after ``rst_n`` falls;
-``ring_req_ready`` is low from the third ``ring_clk`` edge after
-``ring_rst_n`` falls. After a reset rises, its domain leaves reset on the
+``ring_req_ready`` is low during a ring reset. ``rx_ready``, ``tx_active``,
+``tx_valid`` and ``tx_first`` are low from the third ``clk`` edge after
+``rst_n`` falls. The other ``tx`` outputs have no reset and mean something
+only while ``tx_valid`` is high. ``ring_req_ready`` is low from the third
+``ring_clk`` edge after ``ring_rst_n`` falls. After a reset rises, its domain leaves reset on the
 fourth edge of its clock: the cycle that begins on the fourth ``clk`` edge
 after ``rst_n`` rises is the first cycle of the first slot, so ``rx_ready`` is
 high only in cycles that begin an even number of edges after the release, and
@@ -342,7 +354,9 @@ A REQ with ``rx_nocpl``                                     its tracker entry is
 ==========================================================  ==============================================
 
 Tags must be unique per host among that host's outstanding requests at one
-port; the block matches completions by (host, tag).
+port; the block matches completions by (host, tag). A request is outstanding
+from its take until its completion has left the port; a REQ with
+``rx_nocpl`` never is.
 
 Partition ports
 ---------------
@@ -370,8 +384,10 @@ Port                       Dir   Width  Meaning
 ``alloc_grant_dest``       in    3      the destination of the grant
 ``alloc_grant_class``      in    2      the class of the grant
 ``ring_in_*``              in    47     ring frame in: valid, write, resp, error, port (3), addr (8),
-                                        data (32)
-``ring_out_*``             out   47     ring frame out, same fields
+                                        data (32). The ring brings a node its next request no sooner
+                                        than 10 ``ring_clk`` cycles after the node's response.
+``ring_out_*``             out   47     ring frame out, same fields. A response frame carries its
+                                        request's write, port and addr.
 ``scan_in``, ``scan_out``  in,   8      chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
                            out
 =========================  ====  =====  ===============================================================

@@ -76,11 +76,11 @@ header is sorted:
 
 * a completion's destination comes from the host map;
 * its pool is charged: a class takes one of its reserved lines while it holds
-  fewer than its reservation, and a shared line otherwise (a bit in the
+  fewer reserved lines than its reservation, and a shared line otherwise (a bit in the
   descriptor remembers which, and the line returns to the same pool);
 * the line is the lowest free line, found a slot ahead in a register;
-* a request also takes a tracker entry, its class's reserved one first, and is
-  compared with the tracker (below); unless it waits it is linked at E1.
+* a request also takes a tracker entry, a reserved one of its class while it
+  holds fewer reserved entries than its reservation, and is compared with the tracker (below); unless it waits it is linked at E1.
 
 ``rx_ready[c]`` is a register loaded in phase 1 for the next phase 0. It counts
 the flit taken in the current slot, so a pool or the tracker can't be
@@ -149,9 +149,10 @@ The tracker holds the requests that arrived at this port and have not been
 completed: ``TRACKER_ENTRIES`` entries. The range 32 to 64 is allowed, and the
 entry count moves the partition's size most. The first synthesis gave 29,267
 cells at 48 entries and 24,584 at 32, so we use 32, nearest the planned 25,000
-cells. With 32 entries a host port can keep 32 requests outstanding, which at
-one line every two cycles covers a round trip of 64 cycles (80 ns) at full
-rate.
+cells. A request holds its entry from its take until its completion leaves,
+and the entry is given out again a slot or two later, so the 32 entries keep
+full rate for a round trip a little under 64 cycles; with the reset
+reservations one class alone holds at most 24.
 These fields are flops, because they are compared every cycle:
 
 ===========  =====  ==========================================================
@@ -278,7 +279,8 @@ the node performs the access, then leaves as a response (``resp`` = 1). Ring
 registers are read and written at once. A core register is reached through a
 four-phase handshake (req, ack) with two-flop synchronizers on each side; the
 request fields are stable while req is high, and the read data while ack is
-high. The ring side watches the core reset state through its own
+high and through a core reset, since the core loads it only with ack and never
+while it is in reset. The ring side watches the core reset state through its own
 synchronizer. It raises req only while it sees the core out of reset (it
 fails the access at once otherwise), and it ends a waiting access with an
 error when it sees the core go into reset, so an access never hangs. The
@@ -300,23 +302,24 @@ the ring side leaves its reset after it has stopped seeing the core's. The
 core's configuration copy is reset to the interface's reset values by
 ``rst_n`` and loaded only on the write that sets ENABLE from 0 to 1, even while
 BIST runs. ``rx_open`` falls in the cycle that ENABLE falls and
-``alloc_open`` one cycle later; ``test_mode`` also holds ``alloc_open`` and
-``tx_active`` low. An enable written during the 16-cycle drain waits until
+``alloc_open`` one cycle later; ``test_mode`` holds ``tx_active`` low at once
+and ``alloc_open`` from the next ``clk`` edge. An enable written during the 16-cycle drain waits until
 ``tx_active`` has fallen, so every reopen is a rising edge of ``tx_active``. A
 write to UNMATCHED clears it, and a completion counted in the same cycle still
 counts (the counter then reads 1).
 
-*Configuration check (release 1.2).* The core checks the configuration in the
+*Configuration check.* The core checks the configuration in the
 cycle of the write that would set ENABLE from 0 to 1, on the same
 ring-domain registers that the copy takes, so it falls under the
 configuration's existing crossing entry and maximum delay. The pool sum
 (four 8-bit fields and the 9-bit shared count, 11 bits wide) is compared with
-256 and the tracker sum (two 6-bit fields) with ``TRACKER_ENTRIES``. A refusal
+256, the tracker sum (two 6-bit fields) with ``TRACKER_ENTRIES``, and the NDR
+reservation with 0. A refusal
 gates both the ENABLE load and the copy's load, and sets the CONFIG_REFUSED
 flop in the core registers, which reads as CTRL bit 2. The change adds one
 flop, the adders and comparators, and the CTRL read bit.
 
-*Revision (release 1.2).* Each of the eight REVISION bits of ID comes from its
+*Revision.* Each of the eight REVISION bits of ID comes from its
 own wrapper, ``psb_revision_bit``, which holds a tie-high and a tie-low cell
 of the kit and a two-input AND gate. The gate's first input is wired to the
 tie cell of the bit's value, its second input to the ID address decode, and
@@ -378,6 +381,10 @@ and checks that the port stays enabled. At 8 to 1 the core takes a request
 within three ``clk`` edges, before the next ring edge, so no ring reset can
 fall between req rising and the core acting on it. At 2 to 1 it can, and the
 access must then take effect as sent or not at all.
+
+The RTL's assertions arm after a reset held over four ``clk`` edges with
+``test_mode`` low, and ``test_mode`` disarms them until the next such reset,
+because a scan shift leaves every register arbitrary.
 
 The mutants below survive and stay listed as weaknesses of the bench, because
 no test at the ports can tell them from the design.
@@ -443,14 +450,23 @@ credit of ``c`` and is open. A queue granted in the previous slot needs a
 depth of two, because the depth is one slot old when read. The match is one
 round of request, grant and accept, computed in parallel within one cycle:
 each destination grants one requesting source from its rotating pointer, each
-source accepts one granting destination from its own rotating pointer, and a
-class is picked in rotating order. Pointers move past the chosen one only on
+source accepts one granting destination from its own rotating pointer, and the
+class comes from a rotating pointer of each (destination, source) pair. Pointers move past the chosen one only on
 an accepted grant, in the phase 0 after the match, so they stay off the match
 path; the credit is debited then too. Each destination's crossbar select is
 its one-hot match delayed by two slots. ``alloc_grant_valid`` is a one-cycle
 pulse from E3 to E4, and dest and class are held for the slot. A grant debits the credit at once. One round is not always
 a maximum matching, but with one source for each destination, as in the
 sustained workload, every slot is granted.
+
+A (source, class) pair that stays eligible is granted within 32 grants of its
+destination. Each grant of the destination goes to the first requesting
+source at or after its pointer and moves the pointer past that source, so the
+pair's source is granted within eight grants of the destination; each grant
+to that source moves the pair's class pointer past the class granted, so the
+class comes within four of them. A single class pointer for each destination
+would lock to the source rotation whenever both have the same period, and a
+pair could then wait for ever.
 
 Ring master
 ~~~~~~~~~~~
@@ -540,7 +556,7 @@ The partition's grid has M1 and M2 rails along the rows, M5 straps 0.12 um wide
 every 2.7 um, and M6 straps 0.288 um wide every 5.4 um, whose shapes are the
 partition's supply pins for the top's M7 straps. The M5 straps cross the
 SRAMs and take vias down to their M4 supply stripes. The tracker SRAM, which
-is only 6 um tall, has a denser grid of its own (M5 straps 0.216 um wide every
+is only 6 um tall, has a denser grid of its own (M5 straps 0.12 um wide every
 0.9 um) because its current otherwise crowds into the two straps that cross
 it. The plan kept a corridor free of M5 straps for the pass-through bus; the
 first sign-off run showed that it left the rows under it fed only from the
@@ -771,81 +787,8 @@ sign-off feeds each bump at three points on each of the straps under its pad.
 power sources of the top's sign-off configuration (``make bumps-dolphin_psb``
 writes ``flow/dolphin_psb/bumps.toml``).
 
-Late changes and spare cells (release 1.2)
-------------------------------------------
-
-Release 1.2 adds the configuration check and REVISION to the released layout
-by ECO, as a change made after freeze would be, and leaves spare cells for the
-changes that can only be made in metal. The 1.1 RTL, bench and flow stay as
-they are and make still builds the 1.1 databases from them. The change itself
-is a set of patches in ``eco/`` (``rtl.patch``, ``bench.patch``), which
-``make eco-src`` applies to a copy of the sources in the build folder.
-
-Partition ECO
-~~~~~~~~~~~~~
-
-``make eco-psb_port`` synthesizes the patched RTL with the 1.1 synthesis
-script, whose copy also keeps REVISION's tie pairs and gates, and runs
-``flow/psb_port/eco_release.tcl`` on a copy of the routed and filled 1.1
-partition in ``build/psb_port_eco``. The script names the registers that the
-change touches, and ``scripts/eco_cones.py`` copies their fan-in cones from
-the new netlist, back to the outputs of other registers, clock gates, macros
-and ports. Register names are the same in both netlists, so those outputs are
-found in the database by name, and a copied cone's boundary nets are the
-start's own.
-
-=========================================  ===========================================
-Registers                                  Why their data input changes
-=========================================  ===========================================
-``u_regs.enable``                          the enable is refused on a bad setting
-``u_regs.pool_rsv``, ``pool_shared``,      the copy is loaded only on an allowed
-``track_rsv_req``, ``track_rsv_rwd``,      enable (101 registers)
-``hostmap``
-``u_ring_node.hold_rdata[2]``              CTRL bit 2 reads CONFIG_REFUSED
-``u_ring_node.ring_out_data[16]`` to       ID bits 23:16 read REVISION
-``[23]``
-``u_regs.config_refused`` (new)            the sticky flag
-``u_ring_node.held_wdata[2]`` (new)        bit 2 of the write data, which 1.1 never
-                                           read and synthesis had dropped
-=========================================  ===========================================
-
-The script checks the reverse too: logic behind a new register or a REVISION
-cell may reach no register outside the list. Each changed register's data
-input moves to its copied cone, and the old cone's gates, which then drive
-nothing, are swept back to the registers and ports (225 gates). The two new
-registers are scan flops, placed in their neighbours' chains just ahead of
-them on the same clock leaf. Fill is taken out, the new cells start at the
-mean of the cells they connect and are legalized with every start cell
-locked, and the spare groups go into the free rows that are left. The changed
-and new nets are then routed. A repair of slew, setup and hold follows on the
-extracted wires, with every start cell and untouched net held, so that it
-works on the change's own nets, and with no cell moves; a start cell that a
-repair shifts goes back where it stood, and the script stops if any start
-cell ends elsewhere. Fill, parasitics, the GDS and the views are written in
-the ECO's own folder, so that no 1.1 stage is made again.
-
-The new path from the ring's configuration registers through the pool adder
-to the enable and the 101 copy registers falls under the configuration's
-1,250 ps maximum delay. Its copy, placed at first with no buffering, read
--124 ps there; setup repair on the change's nets aims 85 ps past it.
-
-Before the top is judged again, ``make compare-views`` sets the ECO'd
-partition's views and register latency beside 1.1's at SS and FF. A move over
-2 ps calls for a hold ECO on the top's routed database.
-
-Top ECO
-~~~~~~~
-
-The partition's pins do not move, so the top's own logic does not change.
-``make eco-dolphin_psb`` runs ``flow/dolphin_psb/eco_release.tcl`` on a copy
-of the routed 1.1 top in ``build/dolphin_psb_eco``. It adds the top's spare
-groups and repairs hold with the ECO'd partition's views, in both modes and
-with the routing stage's margins, at the ends that miss them alone: the 1.1
-stages padded the narrow ends already, and the 1.1 setup ECO then took back
-what setup needed there.
-
 Spare cells
-~~~~~~~~~~~
+-----------
 
 A spare group holds what a small change needs: two NAND2, two NOR2, two
 inverters, an AOI21, an OAI21, an XOR2, an AO22, a BUFx4 and a DFFHQNx1, with
@@ -856,11 +799,12 @@ their names begin with ``spare_``. Groups are placed from the floorplan by
 ``flow/psb_port/spares.tcl`` and ``flow/dolphin_psb/spares.tcl``: in the
 partition on the widest grid that fits 1.5% of its placed cells into the
 rows on both sides of the SRAM column, and at the top along the spine and at
-both ends of every channel. No group sits on an SRAM, its halo or a channel.
-They are kept from every repair (dont_touch), and they are the one exception
-to full scan: the scan and floorplan checks list spare flops apart and fail on
+both ends of every channel. Each level's routing stage places them after the
+clock tree and its hold repair, so the share counts those cells, and
+legalizes them with every other cell locked. No group sits on an SRAM, its
+halo or a channel. They are kept from every repair (dont_touch), and they are
+the one exception to full scan: the scan and floorplan checks list spare flops apart and fail on
 any other flop outside the chains.
 
 REVISION can be stepped in metal alone: each bit's gate moves its first input
-to the other tie cell of its pair. ``flow/psb_port/eco_metal.tcl`` rehearses
-it on the 1.2 partition (REVISION 1 to 2, ``make eco-psb_port-metal``).
+to the other tie cell of its pair.
