@@ -11,28 +11,29 @@ foreach macro $macros {
 }
 
 # The partition's own clock-domain crossings, under each copy, with the exceptions and reasons of
-# constraints/psb_port.sdc (synchronizer first stages, request fields held while req is high, read
-# data held while ack is high and through a core reset, configuration static while the port is
-# enabled). The top's
-# constraints don't reach inside the partitions.
+# the partition's constraints in the mode (synchronizer first stages, request fields held while req
+# is high, read data held while ack is high and through a core reset, configuration static while
+# the port is enabled), bounded to a clk period in the functional mode and to a shift period in
+# shift, as there. The top's constraints don't reach inside the partitions.
+set crossing_bound [expr {$mode eq "func" ? 1250 : 10000}]
 foreach partition $partitions {
     set core_sync [get_cells $partition/u_ring_node.u_req_sync.meta*]
     set ring_sync [get_cells [list $partition/u_ring_node.u_ack_sync.meta* $partition/u_ring_node.u_reset_sync.meta* \
         $partition/u_ring_node.u_enabled_sync.meta*]]
-    set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_sync
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $core_sync
     set_false_path -hold -from [get_clocks ring_clk] -to $core_sync
-    set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $ring_sync
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $ring_sync
     set_false_path -hold -from [get_clocks clk] -to $ring_sync
     set request [get_cells [list $partition/u_ring_node.held_write* $partition/u_ring_node.held_addr* \
         $partition/u_ring_node.held_wdata*]]
-    set_max_delay 1250 -ignore_clock_latency -from $request -to [get_clocks clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $request -to [get_clocks clk]
     set_false_path -hold -from $request -to [get_clocks clk]
     set response [get_cells [list $partition/u_ring_node.hold_rdata* $partition/u_ring_node.hold_error*]]
-    set_max_delay 1250 -ignore_clock_latency -from $response -to [get_clocks ring_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $response -to [get_clocks ring_clk]
     set_false_path -hold -from $response -to [get_clocks ring_clk]
     set configuration [get_cells [list $partition/u_ring_node.pool_rsv* $partition/u_ring_node.pool_shared* \
         $partition/u_ring_node.track_rsv_* $partition/u_ring_node.hostmap*]]
-    set_max_delay 1250 -ignore_clock_latency -from $configuration -to [get_clocks clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $configuration -to [get_clocks clk]
     set_false_path -hold -from $configuration -to [get_clocks clk]
 }
 
