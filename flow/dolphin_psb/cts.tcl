@@ -36,13 +36,14 @@ proc tree_buffer {name x y input {master ""}} {
     return $net
 }
 
-# Buffers from beside a port to a point, at most about 95 um apart
+# Buffers from beside a port to a point, at most about 80 um apart. At 94 um the ring_clk feed
+# read 64.8 ps of slew at SS at one buffer's input, over the 60 ps limit.
 proc port_chain {name port x y} {
     set net [[$::block findBTerm $port] getNet]
     set box [[$::block findBTerm $port] getBBox]
     set x0 [$box xMin]
     set y0 [expr {max([$box yMin], [dbu 1])}]
-    set steps [expr {max(1, int(ceil(double(abs($y - $y0) + abs($x - $x0)) / [dbu 95.0])))}]
+    set steps [expr {max(1, int(ceil(double(abs($y - $y0) + abs($x - $x0)) / [dbu 80.0])))}]
     for {set step 0} {$step <= $steps} {incr step} {
         set share [expr {double($step) / $steps}]
         set net [tree_buffer ${name}_$step [expr {$x0 + $share * ($x - $x0)}] [expr {$y0 + $share * ($y - $y0)}] $net $::strong]
@@ -96,15 +97,20 @@ foreach row {0 1 2 3} feed [list $branch_n $branch_n $branch_s $branch_s] \
     lappend tap_nets $net
 }
 
-# Partition pins, each behind a buffer of its own halfway from the tap to the pin
+# Partition pins, each behind a buffer of its own halfway from the tap to the pin and a second one
+# in the spine beside the pin. The partition's own wire from the pin to its root buffer adds to
+# the wire that the last buffer drives: driven from halfway, the root buffers' inputs read up to
+# 72 ps of slew at SS in flat timing, over the 60 ps limit.
 foreach row {0 1 2 3} {
     foreach side {west east} {
         set inst [dict get [lindex $rows $row] $side]
         set term [dict get $clk_sinks partitions [$inst getName]]
-        lassign [$term getAvgXY] found x y
-        set x [expr {($x + $spine_x + [dbu 8]) / 2}]
-        set y [expr {($y + [lindex $taps $row]) / 2}]
+        lassign [$term getAvgXY] found pin_x pin_y
+        set x [expr {($pin_x + $spine_x + [dbu 8]) / 2}]
+        set y [expr {($pin_y + [lindex $taps $row]) / 2}]
         set net [tree_buffer clk_[$inst getName] $x $y [lindex $tap_nets $row]]
+        set inward [expr {$spine_x > $pin_x ? [dbu 2] : -[dbu 4]}]
+        set net [tree_buffer clk_[$inst getName]_pin [expr {$pin_x + $inward}] $pin_y $net]
         $term connect $net
     }
 }

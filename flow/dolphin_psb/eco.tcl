@@ -44,8 +44,7 @@ proc hold_cell_delays {path_end} {
     return $delays
 }
 
-# Worst hold slack at FF into a pin, in ps. The link inputs' hold is the same in the shift mode,
-# which is checked over the whole design at the end.
+# Worst hold slack at FF into a pin, in ps
 proc hold_slack {pin} {
     set worst 1e9
     foreach path_end [find_timing_paths -to $pin -path_delay min -corner ff] {
@@ -54,8 +53,50 @@ proc hold_slack {pin} {
     return $worst
 }
 
+proc func_mode {} {
+    global root
+    read_sdc $root/constraints/$::env(DESIGN).sdc
+    set_input_delay 0 -clock clk [get_ports {rst_n mbist_start}]
+    set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+    set_propagated_clock [all_clocks]
+    set_case_analysis 0 [get_ports scan_en]
+    boundary_hold_margin
+}
+
+proc shift_mode {} {
+    global root
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -hold -from [get_ports {rst_n mbist_start}]
+    unset_path_exceptions -hold -from [get_ports ring_rst_n]
+    read_sdc $root/constraints/$::env(DESIGN)_shift.sdc
+    set_propagated_clock [all_clocks]
+    boundary_hold_margin
+}
+
+# The shift mode's input delays count from a reference register of their own, so a link input's
+# hold there can read a few picoseconds under the functional mode's (5 ps on one layout). Each
+# path's floor is raised by that gap, taken before any change, since both modes lose the same
+# delay with each cell.
 set_case_analysis 0 [get_ports scan_en]
 boundary_hold_margin
+set ends [lmap path_end [find_timing_paths -path_delay max -corner ss -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $setup_aim] { get_full_name [$path_end pin] }]
+set func_hold [dict create]
+foreach pin $ends { dict set func_hold $pin [hold_slack [get_pins $pin]] }
+shift_mode
+set mode_gap [dict create]
+foreach pin $ends {
+    dict set mode_gap $pin [expr {max(0.0, [dict get $func_hold $pin] - [hold_slack [get_pins $pin]])}]
+}
+func_mode
+proc pin_floor {pin} {
+    set name [get_full_name $pin]
+    set gap [expr {[dict exists $::mode_gap $name] ? [dict get $::mode_gap $name] : 0.0}]
+    return [expr {$::hold_floor + $gap}]
+}
+puts [format "shift mode gap: %.1f ps at most, over %d ends" \
+    [tcl::mathfunc::max 0.0 {*}[dict values $mode_gap]] [dict size $mode_gap]]
+
 set removed {}
 set rows {}
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 200 \
@@ -78,7 +119,7 @@ foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count
         if {$setup + $gain >= $setup_aim} { break }
         if {![string match hold* $name] || ![dict exists $fast $name]} { continue }
         set ff [dict get $fast $name]
-        if {$hold - $cost - $ff < $hold_floor} { continue }
+        if {$hold - $cost - $ff < [pin_floor [get_pins $pin]]} { continue }
         set gain [expr {$gain + $delay}]
         set cost [expr {$cost + $ff}]
         lappend taken $name
@@ -146,7 +187,7 @@ foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count
             set next [smaller $master]
             if {$next eq ""} { break }
             replace_cell $cell $next
-            if {[hold_slack $pin] < $hold_floor} {
+            if {[hold_slack $pin] < [pin_floor $pin]} {
                 replace_cell $cell $master
                 break
             }
@@ -171,7 +212,7 @@ foreach pin [lsort -unique $resized_pins] {
     set cost 0.0
     set taken {}
     foreach {name delay} [lsort -stride 2 -index 1 -real [hold_cell_delays $path_end]] {
-        if {![string match hold* $name] || $hold - $cost - $delay < $hold_floor + 3.0} continue
+        if {![string match hold* $name] || $hold - $cost - $delay < [pin_floor [get_pins $pin]] + 3.0} continue
         set cost [expr {$cost + $delay}]
         lappend taken $name
     }
