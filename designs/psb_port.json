@@ -67,11 +67,11 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=latency",
+      "+test=random +seed=2 +scan_shift",
+      "+test=latency +alloc_fair",
       "+test=exhaust",
-      "+test=hazard",
-      "+test=reset_core",
+      "+test=hazard +ndr_reserve",
+      "+test=reset_core +ring_reset_read",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=ring +config_check",
