@@ -4,19 +4,19 @@ dolphin_psb,bench_latency_cycles,11
 dolphin_psb,bench_port_gbps,25.6
 dolphin_psb,bench_workload_end_ns,4418.2
 dolphin_psb,bench_workload_start_ns,1918.2
-dolphin_psb,cell_area_um2,9330.24
-dolphin_psb,core_area_um2,268269
-dolphin_psb,die_area_um2,268269
+dolphin_psb,cell_area_um2,10152.7
+dolphin_psb,core_area_um2,268514
+dolphin_psb,die_area_um2,268514
 dolphin_psb,excepted_endpoints,50
 dolphin_psb,exceptions,8
-dolphin_psb,hold_slack_ns,0.01077
+dolphin_psb,hold_slack_ns,0.010775
 dolphin_psb,max_delays_ns,11.25
 dolphin_psb,period_ns,1.25
-dolphin_psb,power_mw,460.545
-dolphin_psb,setup_slack_ns,0.07335
-dolphin_psb,synth_cells,23600
-dolphin_psb,timed_endpoints,47668
-dolphin_psb,wire_length_um,3.23079e+06
+dolphin_psb,power_mw,466.265
+dolphin_psb,setup_slack_ns,0.057122
+dolphin_psb,synth_cells,23954
+dolphin_psb,timed_endpoints,48116
+dolphin_psb,wire_length_um,3.24129e+06
 dolphin_psb_eco,bench_cycles,3586
 dolphin_psb_eco,bench_latency_cycles,11
 dolphin_psb_eco,bench_port_gbps,25.6
@@ -40,19 +40,19 @@ psb_port,bench_latency_cycles,11
 psb_port,bench_port_gbps,25.6
 psb_port,bench_workload_end_ns,4418.2
 psb_port,bench_workload_start_ns,1918.2
-psb_port,cell_area_um2,5209.7
-psb_port,core_area_um2,21611.4
-psb_port,die_area_um2,22262
-psb_port,excepted_endpoints,1160
+psb_port,cell_area_um2,5299.26
+psb_port,core_area_um2,21640.1
+psb_port,die_area_um2,22291
+psb_port,excepted_endpoints,1172
 psb_port,exceptions,24
-psb_port,hold_slack_ns,0.014278
+psb_port,hold_slack_ns,0.013144
 psb_port,max_delays_ns,11.25
 psb_port,period_ns,1.25
-psb_port,power_mw,46.7333
-psb_port,setup_slack_ns,0.086981
-psb_port,synth_cells,24574
-psb_port,timed_endpoints,30352
-psb_port,wire_length_um,374648
+psb_port,power_mw,46.8058
+psb_port,setup_slack_ns,0.079467
+psb_port,synth_cells,24766
+psb_port,timed_endpoints,30353
+psb_port,wire_length_um,374508
 psb_port_eco,bench_cycles,3586
 psb_port_eco,bench_latency_cycles,11
 psb_port_eco,bench_port_gbps,25.6
