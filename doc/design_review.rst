@@ -592,3 +592,73 @@ Changes of release 1.2
        the wires of nets whose pins changed, puts a shifted start cell back
        and stops if any start cell ends elsewhere.
      - The partition ECO configuration's parasitics and frozen checks
+
+Changes of release 1.3
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Change
+     - Covered by
+   * - D13-1
+     - One class pointer a destination, moved with the grant pointer, locks
+       the class rotation to the source rotation when both have the same
+       period, and a backlogged (source, class) pair starves for good.
+     - serious
+     - A class pointer for each (destination, source) pair, moved only by
+       that pair's grants; the specification states the bound of 32 grants.
+     - The bench's ``+alloc_fair`` (``runs/release_1_3_bench.rst``)
+   * - D13-2
+     - An NDR reservation of 0, which the configuration check allowed, lets
+       held requests fill the shared pool where their write's NDR enters,
+       and the port deadlocks.
+     - serious
+     - The check refuses that enable with CONFIG_REFUSED; the interface says
+       which reservations may be 0 and why.
+     - The bench's ``+ndr_reserve``
+   * - D13-3
+     - The ring node reloads its read data on every ``clk`` edge while req is
+       high and ack low, also in a core reset, so a read that meets a reset
+       returns the register's reset value as a good read, and the crossing's
+       stated reason is false.
+     - serious
+     - The read data and error load only while the core is out of reset;
+       the reason is corrected in both modes' constraints, the flat timing
+       script and the sign-off configuration.
+     - The bench's ``+ring_reset_read``, the sign-off's crossings check
+   * - D13-4
+     - The functional assertions fire during scan shift, which opens every
+       clock gate and leaves the state arbitrary.
+     - minor
+     - ``test_mode`` disarms every module's assertions until the next reset
+       held over four edges with ``test_mode`` low.
+     - The bench's ``+scan_shift``
+   * - D13-5
+     - Laid out again, the partitions' root clock buffers read 72 ps of slew
+       at SS in flat timing, and the ring_clk feed 64.8 ps, over the 60 ps
+       limit.
+     - serious
+     - A second buffer beside each partition ``clk`` pin at the top, and
+       feed buffers at most 80 um apart.
+     - The targets check (``runs/release_1_3.rst``)
+   * - D13-6
+     - The top's setup ECO judged the link inputs' hold in the functional
+       mode alone, and left -1.3 ps at FF in the shift mode, whose input
+       delays count from another reference register.
+     - serious
+     - The ECO raises each link input's hold floor by its gap between the
+       modes, taken before any change; its own check of both modes stays.
+     - The ECO stage's check, sign-off's slack check in both modes
+   * - D13-7
+     - Flat timing bounded the partitions' crossings by the functional
+       1,250 ps in the shift mode too, and failed a ring chain that ends on a
+       configuration register (-4,196.9 ps).
+     - minor
+     - The shift mode takes the shift period, as the partition's shift
+       constraints do.
+     - The flat timing check in both modes

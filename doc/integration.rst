@@ -13,9 +13,10 @@ specification".
 Every measured figure below names the run record in ``runs/`` that made it.
 The figures that follow the top's layout (clock insertion and skew, the places
 of the scan ports and the cell counts) stand only in the tables headed
-"layout figures". They are those of the layout of release 1.1
-(``release_1_1.rst``), whose clock trees and scan ports are those of release
-1.0 (``release_1_0.rst``).
+"layout figures". Each table names its layout: the clocks, chains, cells,
+power and drop are those of release 1.3 (``release_1_3.rst``), and the scan
+ports' places are those of release 1.1 (``release_1_1.rst``), whose pin
+scripts release 1.3 keeps; they were not measured again.
 
 Supply and bumps
 ----------------
@@ -94,7 +95,7 @@ that of ``clk``, and may stop while no ring access or reset is in progress.
 
 Layout figures: clock insertion from the pin to every clock pin, flat through
 the partitions, and the spread over the registers' and SRAMs' clock pins
-alone, from the targets check on the layout of ``release_1_1.rst``, and the
+alone, from the targets check on the layout of ``release_1_3.rst``, and the
 spread of the top's own registers from the flow's final report. The port
 budgets count from a top register near the middle of that spread. TT was not
 measured.
@@ -103,28 +104,27 @@ measured.
 Clock     Corner  Insertion (ps)   Span, all   Registers     Top's registers (ps)
                                    clock pins  and SRAMs
 ========  ======  ===============  ==========  ============  ======================
-clk       SS      690.8 to 871.5   180.8 ps    83.9 ps       787.6 to 837.2
-clk       FF      431.7 to 554.4   122.7 ps    55.4 ps       431.7 to 465.3
-ring_clk  SS      638.6 to 902.3   263.7 ps    178.3 ps      727.5 to 902.3
-ring_clk  FF      409.6 to 578.0   168.5 ps    100.0 ps      413.8 to 509.6
+clk       SS      682.7 to 887.0   204.4 ps    108.2 ps      798.2 to 839.2
+clk       FF      434.7 to 562.1   127.4 ps    59.3 ps       440.1 to 470.2
+ring_clk  SS      694.1 to 905.1   211.0 ps    116.4 ps      823.7 to 905.1
+ring_clk  FF      445.1 to 583.1   138.1 ps    69.3 ps       466.6 to 514.4
 ========  ======  ===============  ==========  ============  ======================
 
 Sign-off's clocks check gives the mean arrival at the registers at every
-corner, TT included (``release_1_1.rst``):
+corner, TT included (``release_1_3.rst``):
 
 ===========  ========  ===========  ===========  ===========
 Level        Clock     SS (ps)      TT (ps)      FF (ps)
 ===========  ========  ===========  ===========  ===========
-psb_port     clk       306.0        227.4        182.6
-psb_port     ring_clk  105.3        77.8         61.9
-dolphin_psb  clk       768.6        589.6        487.2
-dolphin_psb  ring_clk  808.8        628.8        525.4
+psb_port     clk       318.3        236.2        189.8
+psb_port     ring_clk  67.5         50.0         39.9
+dolphin_psb  clk       776.3        595.5        492.3
+dolphin_psb  ring_clk  830.2        645.5        539.4
 ===========  ========  ===========  ===========  ===========
 
-The partitions' own trees span 97.7 ps at SS over all their clock pins (their
-clock gates at about 274 ps, their far SRAMs at 372 ps after the pin) and
-57.8 ps over the registers and SRAMs, which sets most of the flat spread of
-``clk``. The ``ring_clk`` spread comes from the top's ring registers, which
+The partitions' own trees span 121.4 ps at SS over all their clock pins
+(from 285.4 ps after the pin, their far SRAM at 406.7 ps) and 81.2 ps over
+the registers and SRAMs, which sets most of the flat spread of ``clk``. The ``ring_clk`` spread comes from the top's ring registers, which
 the ring's trees clock late; the ring's period is 10 ns.
 
 Resets
@@ -187,7 +187,7 @@ Port budgets and views
 
 A budget is the delay outside the block, counted from the mean clock arrival
 at the block's registers in the table above. For example, a link input at SS
-must arrive no later than about 1.2 ns after the ``clk`` edge at the pin (732 ps
+must arrive no later than about 1.23 ns after the ``clk`` edge at the pin (776 ps
 of insertion plus the 450 ps budget). Inputs are timed as driven by a
 ``BUFx4_ASAP7_75t_L``, and outputs into 5 fF.
 
@@ -241,27 +241,28 @@ polarity. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``.
 ==================  ==========  ===========  ==============
 Chains              Clock       Count        Flops a chain
 ==================  ==========  ===========  ==============
-8p to 8p+6          clk         7 in each    1,003 or 1,004
+8p to 8p+6          clk         7 in each    985 to 1,019
                                 partition p
-8p+7                ring_clk    1 in each    162
+8p+7                ring_clk    1 in each    163
                                 partition p
-64 to 70            clk         7            902 or 903
+64 to 70            clk         7            792 to 1,083
 71                  ring_clk    1            99
 ==================  ==========  ===========  ==============
 
-The longest chain is 1,004 flops, so a load at the 100 MHz shift clock takes
-10.04 us. In shift, ``test_mode`` and ``scan_en`` are both high, and ``clk``
+Layout figures: chain lengths traced by the scan flush check on the final
+netlists of ``release_1_3.rst``. The longest chain is 1,083 flops, so a load
+at the 100 MHz shift clock takes 10.83 us. In shift, ``test_mode`` and ``scan_en`` are both high, and ``clk``
 and ``ring_clk`` both run at 100 MHz. ``test_mode`` bypasses the reset
 synchronizers, holds ``rx_ready``, ``tx_valid`` and ``tx_active`` low so that
 the link layer sees no transfer, and keeps every port closed. It must stay low
 in functional operation. The scan flush on the final netlists passes 72 of 72
-chains, and flat timing in the shift mode gives setup +512.1 ps and hold
-+11.6 ps at FF (``release_1_1.rst``).
+chains, and flat timing in the shift mode gives setup +3,309.5 ps at SS and hold
++10.9 ps at FF (``release_1_3.rst``).
 
 Spare cells and changes in metal
 --------------------------------
 
-From release 1.2 both levels carry spare cells for changes after tape-out.
+Both levels carry spare cells for changes after tape-out.
 A group holds two NAND2, two NOR2, two inverters, an AOI21, an OAI21, an
 XOR2, an AO22, a BUFx4, a DFFHQNx1 (no scan) and the tie-low cell that holds
 every input of the group low, the flop's clock too. Outputs are open. The
@@ -270,16 +271,24 @@ on the net ``spare_gNN_tie_lo``. They are never used by a repair. Their places
 are in ``runs/psb_port_spares.png`` and ``runs/dolphin_psb_spares.png``, and
 the lists are in the final DEFs (every instance named ``spare_*``).
 
+Layout figures: the routing stage's spare reports and ``make cells`` on the
+layouts of ``release_1_3.rst``; leakage from ``report_power`` at TT on the
+spare cells.
+
 =========================  ===================  ===================
 Figure                     psb_port, each       dolphin_psb, own
 =========================  ===================  ===================
-Groups                     40                   95
-Cells                      520                  1,235
-Share of placed cells      1.60%                1.54%
-Farthest logic row         32.2 um              93.5 um (23.8 um in
-                                                the spine)
-Leakage at TT              41.0 nW              97.3 nW
+Groups                     38                   77
+Cells                      494                  1,001
+Share of placed cells      1.48%                1.24%
+Farthest logic row         32.0 um              93.5 um
+Leakage at TT              38.9 nW              78.9 nW
 =========================  ===================  ===================
+
+The routing stage places the groups after the clock tree and its hold
+repair, at 1.5% of the cells placed by then; the top's repair on the global
+routes adds about 16,000 repeaters and buffers after them, which brings its
+share down to 1.24%.
 
 A change in metal takes a spare by cutting its inputs' wires to the tie and
 wiring it from M1 up, through V0 to the cells' pins. It may touch M1 to M6
@@ -287,12 +296,12 @@ and their vias in the partition, and M1 to M7 at the top, where M8 and M9
 carry power alone. The cells, their places and the fill stay (the base
 layers), so a partition or top changed this way keeps its pins and outline.
 
-The ID register's REVISION (bits 23:16) reads 1 in release 1.2. Each bit has
-its own gate onto the read data and its own pair of tie cells
+The ID register's REVISION (bits 23:16) reads 2. Each bit has its own gate
+onto the read data and its own pair of tie cells
 (``u_ring_node.g_revision[N].u_revision.u_gate``, ``u_tie_high`` and
-``u_tie_low``), so a step of REVISION in metal moves one short wire a bit. It
-was rehearsed on the 1.2 partition, REVISION 1 to 2, with four nets routed
-again and no cell changed (``runs/release_1_2.rst``).
+``u_tie_low``), so a step of REVISION in metal moves one short wire a bit. A
+step was rehearsed on the release 1.2 partition, with four nets routed again
+and no cell changed (``runs/release_1_2.rst``).
 
 Memory BIST
 -----------
@@ -339,24 +348,24 @@ out as 0.5% to each partition and 1.9% to the top.
 =====================================  ================  ==============================
 Figure                                 Value             Run
 =====================================  ================  ==============================
-power, one partition                   46.73 mW          ``release_1_1.rst``
-of it, the partition's ten SRAMs       35.88 mW          ``release_1_1.rst``
-power, whole block                     460.55 mW         ``release_1_1.rst``
-of it, the top's own cells             86.68 mW          ``release_1_1.rst``
-drop, partition, 1 x                   VDD 0.40%,        ``release_1_1.rst``
+power, one partition                   46.81 mW          ``release_1_3.rst``
+of it, the partition's ten SRAMs       35.88 mW          ``release_1_3.rst``
+power, whole block                     466.27 mW         ``release_1_3.rst``
+of it, the top's own cells             91.82 mW          ``release_1_3.rst``
+drop, partition, 1 x                   VDD 0.40%,        ``release_1_3.rst``
                                        VSS 0.37%
                                        (limit 0.5%)
-drop, top from the bumps, 1 x          VDD 1.55%,        ``release_1_1.rst``
-                                       VSS 1.56%
+drop, top from the bumps, 1 x          VDD 1.56%,        ``release_1_3.rst``
+                                       VSS 1.57%
                                        (limit 1.9%)
-drop, both levels added, 1 x           VDD 1.95%,        sum of the two rows above
-                                       VSS 1.93%
+drop, both levels added, 1 x           VDD 1.96%,        sum of the two rows above
+                                       VSS 1.94%
                                        (limit 2.4%)
-drop, both levels, 1.25 x peak         VDD 0.63%,        ``release_1_1.rst``
-                                       VSS 0.68%         (``ir_peak_1p25.rst``)
+drop, both levels, 1.25 x peak         VDD 0.63%,        ``release_1_3.rst``
+                                       VSS 0.72%         (``ir_peak_1p25.rst``)
                                        (limit 3%)
-drop anywhere, 1.25 x peak             VDD 1.08%,        ``release_1_1.rst``
-                                       VSS 1.14%
+drop anywhere, 1.25 x peak             VDD 1.06%,        ``release_1_3.rst``
+                                       VSS 1.17%
 =====================================  ================  ==============================
 
 The partition's worst drop is at its tracker SRAM (2.77 mV on VDD). At 1.25
@@ -378,26 +387,27 @@ Cells
 -----
 
 Layout figures: instances by kind (``make cells``, ``cell_breakdown.rst``),
-from the released layout (``release_1_1.rst``).
+from the layouts of ``release_1_3.rst``.
 
 ==================  ==============  ===========  ===========
 Kind                psb_port, each  dolphin_psb  whole block
 ==================  ==============  ===========  ===========
-logic               17,186          17,180       154,668
-flops               7,194           6,424        63,976
+logic               17,361          17,504       156,392
+flops               7,196           6,536        64,104
+spare cells         494             1,001        4,953
 clock gates         137             16           1,112
-clock-tree buffers  836             735          7,423
-repeaters           1,896           37,236       52,404
-port buffers        1,988           6,409        22,313
-hold buffers        3,029           12,441       36,673
+clock-tree buffers  835             788          7,468
+repeaters           1,840           37,045       51,765
+port buffers        1,991           6,410        22,338
+hold buffers        3,451           11,673       39,281
 taps and endcaps    3,919           21,207       52,559
-decaps and fillers  57,541          310,807      771,135
+decaps and fillers  57,762          303,840      765,936
 SRAMs               10              0            80
 partitions          0               8            8
-total               93,736          412,463      1,162,351
+total               94,996          406,028      1,165,996
 ==================  ==============  ===========  ===========
 
 The specification's figure of about 218,000 cells counts logic, flops and clock
-gates, which come to 219,756 over the whole block. Release 1.2's ECOs add the change's cells
-and the spares: 33,040 placed cells a partition (520 of them spares) and
-81,677 at the top (1,235 spares), 345,997 in all (``release_1_2.rst``).
+gates, which come to 221,608 over the whole block. With the trees, buffers and
+spares, 33,305 cells are placed in each partition and 80,973 at the top,
+347,413 in all.

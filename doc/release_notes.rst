@@ -1,6 +1,81 @@
 Dolphin-PSB releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 mends four faults of release 1.2 in the RTL and lays both levels
+out again from it. The 1.2 change (the configuration check, CONFIG_REFUSED
+and REVISION) is part of the RTL, REVISION reads 2, and the spare cells are
+placed by each level's routing stage. Its release run on the committed tree
+of ``5a5d5e5`` gave SIGNOFF PASS at both levels (30 and
+31 checks, lock, faults and record among them), with the own
+checks, the IR drop at 1.25 times peak power and the memory BIST on the final
+layouts passing (``runs/release_1_3.rst``). The RTL is frozen at
+``2d18bf4``. Release 1.2 is commit ``416400a``; its ECO scripts and patches
+stay in the tree outside the build and CI, and run at that commit.
+
+Changes
+~~~~~~~
+
+- The egress allocator keeps a class pointer for each (destination, source)
+  pair, so a pair that stays eligible is granted within 32 grants of its
+  destination. One pointer a destination, moved with the grant pointer, had
+  starved a source in its other classes.
+- An enable whose NDR reservation is 0 is refused with CONFIG_REFUSED, since
+  held requests could fill the shared pool and keep their write's NDR out.
+  The REQ, RWD and DRS reservations may be 0.
+- The ring node loads a read's data only while the core is out of reset, so a
+  read that meets a core reset returns the value read before it or an error.
+  The crossing's reason in the constraints, the flat timing script and the
+  sign-off configuration says so.
+- Every module's assertions are disarmed while ``test_mode`` is high.
+- Four bench tests, each seen to fail on the 1.2 RTL, are added to existing
+  runs through ``bench/psb_tb.patch`` (``runs/release_1_3_bench.rst``).
+- The top's clock tree puts a second buffer beside each partition's clock
+  pin, and its port feed chains keep their buffers at most 80 um apart. The
+  setup ECO keeps each link input's hold in the shift mode too. Flat timing
+  in the shift mode bounds the partitions' crossings to the shift period.
+
+Figures
+~~~~~~~
+
+The table of ``runs/release_1_3.rst`` sets every figure of 1.2 beside 1.3's.
+In short: sign-off setup +79.5 ps and hold +13.1 ps at the partition, +57.1 ps
+and +10.8 ps at the top; flat setup +53.9 ps (functional mode) and +3,309.5 ps (shift) at SS and hold +10.9 ps at FF in both modes;
+347,413 placed standard cells, 4,953 of them spares and 39,281 hold buffers;
+46.81 mW a partition and 466.27 mW in all on the sustained window; IR at
+1.25 times 0.63% on VDD and 0.72% on VSS summed, 1.06% and 1.17% at the worst point anywhere.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+- The top's sign-off setup is +57.1 ps, under the +60 ps aimed, on
+  ``link1_rx_class[1]``. The setup ECO stepped no delay cell down on that
+  input, since a smaller cell would take its hold at FF under the ECO's
+  floor, which now adds each link input's shift-mode gap (up to 6.9 ps) to
+  the repair margin.
+- The partition's stock clock tree came out worse than 1.1's: register skew
+  32.5 ps at SS (26.1 ps aimed), its latest SRAM 48.7 ps after the latest
+  register (40 ps aimed), insertion up to 358.0 ps (230 ps aimed). With it
+  came 3,451 hold buffers a partition (3,000 aimed), 39,281 in the whole block
+  (38,000 aimed), and a flat ``clk`` spread of 108.2 ps at SS over registers
+  and SRAM pins (100 ps aimed).
+- The top's own register skew is 41.0 ps at SS, 1 ps over the 40 ps aimed,
+  and its 11,673 hold buffers stay over the 5,000 aimed.
+- The top's spares are placed before its routing stage's repair on the global
+  routes, which adds about 16,000 cells, so they are 1.24% of its final cells
+  against about 1.5% aimed. Its farthest logic row point lies 93.5 um from a
+  spare group.
+- Standard-cell area at the top rose from 9,441.1 to 10,152.7 um2.
+- The scan chains are uneven: 985 to 1,019 flops in the partition, 792 to
+  1,083 at the top.
+- The allocator's bench check sits exactly at its bound (a longest wait of 31
+  other grants), so it has no headroom.
+- The weaknesses of 1.2 that concern the sign-off stand: sampled DRC, the
+  SRAM power counted twice by the sign-off, typical-only SRAM views, and the
+  partition's shift-mode clock gate that the sign-off leaves unclocked.
+
 Release 1.2
 -----------
 

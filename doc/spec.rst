@@ -652,12 +652,16 @@ now built from the floorplan by ``flow/dolphin_psb/cts.tcl``, which finds its
 sinks by query:
 
 - The ``clk`` port on the south edge feeds a root in the middle of the spine
-  through BUFx16f every 95 um. From the root a trunk runs north and south to a
+  through BUFx16f at most 80 um apart. From the root a trunk runs north and south to a
   branch point between two rows of partitions, and on to a tap level with each
   row, with the same wire length and number of buffers to every tap. The trunk
   nets are routed on M6 and M7 under a rule of twice the width and spacing.
-- Each tap drives one buffer for each of its two partitions' ``clk`` pins, and
-  a delay chain to the middle of its row's own registers. There one buffer
+- Each tap drives one buffer for each of its two partitions' ``clk`` pins,
+  halfway to the pin, and that buffer drives a second one in the spine
+  beside the pin. The partition's own wire from its pin to its root buffer
+  adds to the wire of the last top buffer, so that wire is kept short.
+- Each tap also drives a delay chain to the middle of its row's own
+  registers. There one buffer
   feeds the row's four crossbar clock gates and one the free registers (the
   allocator in the two middle rows). The tree builder grows a leaf tree under
   each of these and under a BUFx12 beside each clock gate (the gates are
@@ -730,26 +734,26 @@ The specification's figure of about 218,000 placed cells is eight partitions
 of about 25,000 and a top of about 18,000, estimated before layout, so it
 counts what synthesis makes: logic, flops and clock gates. The layout adds the
 clock trees, repeaters, port and hold buffers, taps and endcaps, and fill. The
-table is ``make cells`` on the signed-off layouts
-(``runs/cell_breakdown.rst``).
+table is ``make cells`` on the signed-off layouts (``runs/release_1_3.rst``).
 
 ==================  ==============  ===========  ===========
 Kind                psb_port, each  dolphin_psb  whole block
 ==================  ==============  ===========  ===========
-logic               17,186          17,180       154,668
-flops               7,194           6,424        63,976
+logic               17,361          17,504       156,392
+flops               7,196           6,536        64,104
+spare cells         494             1,001        4,953
 clock gates         137             16           1,112
-clock-tree buffers  836             735          7,423
-repeaters           1,896           37,236       52,404
-port buffers        1,988           6,409        22,313
-hold buffers        3,029           12,441       36,673
+clock-tree buffers  835             788          7,468
+repeaters           1,840           37,045       51,765
+port buffers        1,991           6,410        22,338
+hold buffers        3,451           11,673       39,281
 taps and endcaps    3,919           21,207       52,559
-decaps and fillers  57,541          310,807      771,135
+decaps and fillers  57,762          303,840      765,936
 ==================  ==============  ===========  ===========
 
-Logic, flops and clock gates come to 219,756, the figure that the
-specification's 218,000 estimates. With the trees, repeaters and buffers there
-are 338,569 placed cells, and taps, endcaps and fill come on top.
+Logic, flops and clock gates come to 221,608, the figure that the
+specification's 218,000 estimates. With the trees, repeaters, buffers and
+spares there are 347,413 placed cells, and taps, endcaps and fill come on top.
 
 Top power grid
 ~~~~~~~~~~~~~~

@@ -10,12 +10,12 @@ sign-off; it is written by ``signoff run ... --record`` and compared by the
 sign-off's ``record`` check.
 
 Pictures: ``psb_port_final.png`` and ``dolphin_psb_final.png`` show the
-routed 1.1 layouts that its release run read (``release_1_1.rst``); release
-1.2 changes them only by the ECOs' cells, shown in ``*_spares.png``. They
+routed 1.3 layouts that its release run read (``release_1_3.rst``), and
+``*_spares.png`` their spare groups. They
 are made by ``flow/picture.tcl`` (partition) and ``flow/dolphin_psb/image.tcl``
 (top) as
 ``build/LEVEL/reports/final.png`` by ``make route-LEVEL``, then cut down with
-``convert -resize 500x -colors 128`` (ImageMagick). Supply nets are not drawn, nor, in the partition's, signal
+``convert -resize 500x -colors 256`` (ImageMagick). Supply nets are not drawn, nor, in the partition's, signal
 nets.
 ``*_place.png`` and ``dolphin_psb_route.png`` are from earlier layouts.
 ``*_ir_peak.png`` are the drop maps of ``ir_peak_1p25.rst``, written by
@@ -57,6 +57,9 @@ ECO off the channels        routed          +70.0     0       +12.7   --        
 ECO, --record               sign-off        +87.4     0       +12.5   --        0      5,279     ``release_1_2.rst``
 REVISION 2 in metal         sign-off [14]_  +87.4     0       +12.5   --        --     --        ``release_1_2.rst``
 release 1.2, 416400a, PASS  sign-off        +87.4     0       +12.5   --        0      5,279     ``release_1_2.rst``
+1.3 from the RTL            routed          +56.3     0       +13.3   --        --     --        ``release_1_3.rst``
+1.3, --record               sign-off        +79.5     0       +13.1   --        0      5,299     ``release_1_3.rst``
+1.3 release run             sign-off        +79.5     0       +13.1   --        0      5,299     ``release_1_3.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 dolphin_psb
@@ -96,6 +99,13 @@ ECO, hold padding           routed          -2.4      --      +7.1    --        
 ECO, HB1 on one miss        sign-off [15]_  +56.8     0       +10.8   --        --     9,441     ``release_1_2.rst``
 ECO, BUFx2 there            sign-off [16]_  +68.9     0       +10.8   --        --     --        ``release_1_2.rst``
 release 1.2, 416400a, PASS  sign-off        +68.9     0       +10.8   --        0      9,441     ``release_1_2.rst``
+1.3, first build            routed          +81.6     0       +11.6   --        --     --        ``release_1_3.rst``
+1.3, pin buffers            ECO [17]_       +59.6     0       -1.3    --        --     --        ``release_1_3.rst``
+1.3, shift mode gap         routed          +56.7     0       +10.8   --        --     --        ``release_1_3.rst``
+1.3, feed at 80 um          routed          +49.6     0       +10.9   --        --     --        ``release_1_3.rst``
+1.3, slack and clocks       sign-off [18]_  +57.1     0       +10.8   --        --     --        ``release_1_3.rst``
+1.3, --record               sign-off [19]_  +57.1     0       +10.8   --        --     10,153    ``release_1_3.rst``
+1.3 release run             sign-off        +57.1     0       +10.8   --        0      10,153    ``release_1_3.rst``
 ==========================  ==============  ========  ======  ======  ========  =====  ========  ============================
 
 .. [2] gcells over capacity after the global-route repairs (1,416 on the stock
@@ -118,3 +128,7 @@ release 1.2, 416400a, PASS  sign-off        +68.9     0       +10.8   --        
 .. [14] ``--only frozen,equiv,slack``.
 .. [15] ``--only`` the checks of the top's record rows, ``--record``.
 .. [16] ``--only slack,frozen --record``.
+.. [17] the setup ECO stage stopped on its own check: hold at FF in the shift
+   mode; the functional mode read +3.7 ps.
+.. [18] ``--only slack,clocks,electrical``.
+.. [19] ``--only design,bench,size,placement,routing,slack,constrained,exceptions,power,ir --record``.

@@ -54,3 +54,13 @@ changed modules (``-D mutants=change``), after the 1.1 function checks of
 both levels. On a fresh clone of ``416400a`` with an empty HOME, run under
 ``nice -n 10`` beside the release run of the same commit, ``.ci/run`` passed
 in 1,179 s (19.7 minutes). Alone it was not timed.
+
+Release 1.3
+-----------
+
+CI runs the function checks of both levels on the project's bench
+(``make bench-src`` first), and release 1.2's patched partition leaves it. On
+a fresh clone of ``5a5d5e5`` with an empty HOME, run under ``nice -n 19``
+beside the release run's sign-off, ``.ci/run`` passed in about 14 minutes
+(from the clone at 13:34:15 to the log's last line at 13:48:23). Alone it was
+not timed.

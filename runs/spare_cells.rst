@@ -153,3 +153,33 @@ flops and gates that the RTL does not have, are still to be seen. The
 partition's spares have not yet been through its own ECO round, and timing of
 the partition copy was not read. The top's GDS took the 1.1 partition's
 layout, since the partition's 1.2 GDS did not exist yet.
+
+Release 1.3
+-----------
+
+Release 1.3 lays both levels out again, and the same scripts now run in each
+level's routing stage, after the clock tree and its hold repair and before
+global routing, with every other cell locked for the legalizer. The share is
+then taken of the cells placed by that point, so the repairs of the routing
+stage come after the spares. From the stage's own report and ``make cells``
+on the final layouts of ``release_1_3.rst``:
+
+===================================  ==============  ==================
+Figure                               psb_port        dolphin_psb
+===================================  ==============  ==================
+groups                               38              77
+spare cells                          494             1,001
+share when placed                    1.58% of        1.54% of 64,876
+                                     31,330
+share of the final placed cells      1.48% of        1.24% of 80,973
+                                     33,305
+grid pitch                           18.5 um         40.5 um (spine)
+farthest logic row from a group      32.0 um         93.5 um
+spare leakage at TT                  38.9 nW         78.9 nW
+spares on a macro, halo or channel   0               0
+===================================  ==============  ==================
+
+The top's routing stage adds about 16,000 repeaters and buffers after the
+spares, so its final share is under the 1.5% aimed. The leakage is
+``report_power`` at TT on the spare cells of each final database, in a
+session of our own that is not part of the build.

@@ -16,125 +16,106 @@ The routed top level (`make route-dolphin_psb`): partitions in two columns of
 four, the right column mirrored, the crossbar stages and allocator in the
 spine.
 
-**Status: release 1.2.** Both ECO'd levels are signed off. The release run
-(`make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit 416400a
-beside the project, with an empty build folder) built both levels from the
-1.1 RTL to GDS, applied both ECOs and gave SIGNOFF PASS on the partition's
-ECO configuration (31 checks) and the top's (32 checks), with lock, frozen,
-equivalence, faults and record among them, and the own checks, the IR drop
-at 1.25 times peak power and the memory BIST on the ECO'd layouts passing, in
-157 minutes (`runs/release_1_2.rst`). The figures below come from that run
-unless a row names another record; `runs/signoff.csv` holds the figures that
-it compared. Nothing is pending in `signoff/pending`.
+**Status: release 1.3.** Both levels are signed off. The release run
+(`make signoff SIGNOFF_ARGS=--release` on commit 5a5d5e5, its layouts built
+from the RTL by `make signoff-build`) gave SIGNOFF PASS on the partition
+(30 checks) and the top (31 checks), with lock, equivalence, faults
+and record among them, and the own checks, the IR drop at 1.25 times peak
+power and the memory BIST on the final layouts passing
+(`runs/release_1_3.rst`). The figures below come from that run and its
+layouts unless a row names another record; `runs/signoff.csv` holds the
+figures that it compared. Nothing is pending in `signoff/pending`.
 
-Release 1.2 takes one late change on the released 1.1 layouts by ECO, without
-laying them out again: the port refuses an enable whose configuration
-oversteps the pool or the tracker (CONFIG_REFUSED in CTRL bit 2), and ID reads
-REVISION 1 in bits 23:16. The 1.1 RTL, bench and flow stay as they are; the
-change is a patch in `eco/` applied to a copy, the partition's ECO copies the
-resynthesized cones of the changed registers into its routed database with
-every start cell in place, and the top's ECO repairs hold with the new
-partition views. Both levels gain spare cells (40 groups of 13 in each
-partition, 95 at the top), and a change of REVISION in metal alone was
-rehearsed (`runs/release_1_2.rst`, `doc/spec.rst`, "Late changes and spare
-cells"). Release 1.1 is commit 2e9188a (signed off by `make signoff-1.1`) and
-release 1.0 commit 4dc5837; both stay buildable, and `doc/release_notes.rst`
-lists what each release contains.
-
-Release 1.1 recovers hold buffers and area without giving back a target or a
-margin: 36,673 hold buffers in the whole block against 69,317 in 1.0 (3,029 a
-partition, 12,441 at the top), 338,569 placed standard cells against 372,068,
-and power taken on the bench's sustained window (`runs/release_1_1.rst`,
-`runs/hold_recovery.rst`). Closed in it: power from the sustained phase of the
-workload; the partition's scan chains stitched by leaf; the kit's delay cells
-in the partition's hold repair; hold margins fitted per endpoint against
-sign-off, with the partition pins' own difference and the flat-timing loss
-added at the top; the hold cells behind resized port buffers removed by the
-ECO stage.
+Release 1.3 mends four faults of release 1.2 and lays both levels out again
+from the RTL. The egress allocator keeps a class pointer for each
+(destination, source) pair, so a pair that stays eligible is granted within
+32 grants of its destination. An enable whose NDR reservation is 0 is
+refused, as it could deadlock a port. A ring read that meets a core reset
+returns the value read before the reset or an error. The assertions are
+disarmed in test mode. The 1.2 change (the configuration check,
+CONFIG_REFUSED and REVISION, which now reads 2) is part of the RTL, and the
+spare cells are placed by each level's routing stage. Release 1.2 is commit
+416400a, release 1.1 commit 2e9188a and release 1.0 commit 4dc5837;
+`doc/release_notes.rst` lists what each release contains. Release 1.2's ECO
+scripts and patches (`eco/`, `eco.mk`, `tools/eco.mk`, `tools/eco_top.mk`,
+`tools/eco_synth.patch`, `flow/*/eco_release.tcl`,
+`flow/psb_port/eco_metal.tcl`, `scripts/eco_cones.py`,
+`scripts/compare_views.py`, the `*_eco*` and `psb_port_metal` sign-off
+configurations and designs) stay in the tree outside the build and CI, and
+run at commit 416400a.
 
 Open and known weaknesses:
 
-- The partition's ECO reroutes 1,370 nets, about 520 of them neighbours that
-  the router ripped up to reach the changed ones; holding every other wire was
-  not tried. The change moved the partition's boundary arcs past 2 ps (up to
-  80.7 ps on the ring inputs' setup at SS), so the top needed a hold ECO (one
-  buffer on `link7_rx_host[2]`).
-- The farthest logic row point of the top lies 93.5 um from a spare group,
-  in the outer edge channel beside `u_port4`; the partition's is 32.2 um, just
-  over the 30 um aimed.
-- Nine mutants of the changed modules survive, each argued in
-  `runs/release_1_2_bench.rst`, and the bench cannot show that a refused
-  enable takes no configuration copy.
-- The partition's clock is still the stock tree. Three trees designed from
-  the floorplan were routed and none met the aims of at most 230 ps of
-  insertion and 26.1 ps of register skew (best 249.2 ps and 39.9 ps), each
-  costing area (`runs/psb_port_clock_design.rst`). The third is kept as an
-  opt-in variant (`make route-psb_port-designed`); rebuilt from the stock
-  placement it breaks the 60 ps clock slew limit. With the stock tree the
-  registers sit 313.7 to 338.8 ps behind the partition's `clk` pin at SS.
-- The partition holds 3,029 hold buffers against at most 3,000 aimed; a
-  smaller margin inside it moved more hold delay to the top than it saved
-  (`runs/hold_recovery.rst`). The top's own aim of fewer than 5,000 hold
-  buffers stays missed (12,441): most sit on the ports into the partitions.
-- The top's own register skew on `clk` is 49.5 ps at SS, over the 40 ps aimed
-  and met in 1.0 (29.8 ps): one row's branches stayed 27 ps apart after the
-  balance on the global routes. Flat `clk` skew over registers and SRAM pins
-  is 83.9 ps at SS (75.8 ps in 1.0, both under the 100 ps aimed; 180.8 ps
-  with the clock gates' pins).
-- Flat setup through the partitions is +56.1 ps (+75.3 ps in 1.0); sign-off
-  setup is +87.0 ps at the partition (+98.0 ps in 1.0) and +73.4 ps at the
-  top.
-- DRC is sampled (`runs/release_1_1.rst`). The sign-off counts each SRAM's
-  Liberty power and the specification's figure together, which overstates the
-  partition's power; the SRAM views are typical only.
-- Five mutants that no test at the ports can catch are argued in the
-  specification's verification section.
+- The top's sign-off setup is +57.1 ps, under the +60 ps aimed (+68.9 ps in
+  1.2), on one link input (`link1_rx_class[1]`). The setup ECO stepped no
+  delay cell down on that input, since a smaller cell would take its hold at
+  FF under the ECO's floor, which now adds each link input's shift-mode gap
+  (up to 6.9 ps) to the repair margin
+  (`runs/release_1_3.rst`).
+- The partition's clock is the stock tree, and this layout's tree is worse
+  than 1.1's: register skew 32.5 ps at SS against the 26.1 ps aimed (25.1 ps
+  in 1.1), one SRAM 48.7 ps after the latest register against 40 ps aimed,
+  and insertion 325.5 to 358.0 ps against 230 ps aimed. It brings more hold
+  buffers: 3,451 a partition (at most 3,000 aimed) and 39,281 in the whole
+  block (at most 38,000 aimed, 36,698 in 1.2), and a flat `clk` spread over
+  registers and SRAM pins of 108.2 ps at SS against the 100 ps aimed. Three
+  designed trees were tried for release 1.1 and none met the aims
+  (`runs/psb_port_clock_design.rst`).
+- The top's own aim of fewer than 5,000 hold buffers stays missed (11,673):
+  most sit on the ports into the partitions.
+- The farthest logic row point of the top lies 93.5 um from a spare group, in
+  the outer edge channel beside `u_port4`; the partition's is 32.0 um.
+- DRC is sampled: the sign-off draws a share of each level's windows. The
+  sign-off counts each SRAM's Liberty power and the specification's figure
+  together, which overstates the partition's power; the SRAM views are
+  typical only.
+- Mutants that no test at the ports can catch are argued in the
+  specification's verification section and in `runs/release_1_3_bench.rst`.
 - In the partition's shift mode, sign-off leaves the 66 registers behind the
-  ingress header's clock gate unclocked, with the 2,061 hold endpoints that
-  they launch. `test_mode` holds that gate's enable at 0 while `scan_en` opens
+  ingress header's clock gate unclocked, with the hold endpoints that they
+  launch. `test_mode` holds that gate's enable at 0 while `scan_en` opens
   it, and the sign-off's timer takes a gate's output for 0 whenever its enable
   is 0 and never reads the test pin (case `tests/cases/shift_icg`, record
   `runs/shift_mode_untimed.rst`). Nothing fails there, so no pending row
-  stands. Their shift hold is checked by the flow's own shift timing (worst
-  +17.2 ps at FF on the 1.1 layout) and by the flat timing check (+13.4 ps),
-  and `make hold-compare` fails its 95% match in that mode (87.3%).
+  stands. Their shift hold is checked by the flat timing check. On the 1.1
+  layout `make hold-compare` failed its 95% match in that mode (87.3%); it
+  was not run on the 1.3 layouts.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0; above +60 ps aimed | +87.4 ps at sign-off (+87.0 ps in 1.1, +98.0 ps in 1.0) | `runs/release_1_2.rst` |
-| Hold at FF, partition | >= 0 | +12.5 ps at sign-off (+14.3 ps in 1.1) | `runs/release_1_2.rst` |
-| Core clock, setup at SS, top | 1.25 ns, WNS >= 0; above +60 ps aimed | +68.9 ps at sign-off, aim met (+73.4 ps in 1.1; the hold ECO's buffer on `link7_rx_host[2]`) | `runs/release_1_2.rst` |
-| Hold at FF, top | >= 0 | +10.8 ps at sign-off | `runs/release_1_2.rst` |
-| Flat timing across the hierarchy | setup and hold >= 0 | setup +56.1 ps, hold +34.2 ps SS, +11.6 ps FF (functional mode); shift mode setup +77.1 ps, hold +11.6 ps FF | `runs/release_1_2.rst` |
+| Core clock, setup at SS, partition | 1.25 ns, WNS >= 0; above +60 ps aimed | +79.5 ps at sign-off (+87.4 ps in 1.2) | `runs/release_1_3.rst` |
+| Hold at FF, partition | >= 0 | +13.1 ps at sign-off (+12.5 ps in 1.2) | `runs/release_1_3.rst` |
+| Core clock, setup at SS, top | 1.25 ns, WNS >= 0; above +60 ps aimed | +57.1 ps at sign-off on `link1_rx_class[1]`, aim missed (+68.9 ps in 1.2) | `runs/release_1_3.rst` |
+| Hold at FF, top | >= 0 | +10.8 ps at sign-off | `runs/release_1_3.rst` |
+| Flat timing across the hierarchy | setup and hold >= 0 | functional mode: setup +53.9 ps SS, hold +32.1 ps SS, +10.9 ps FF; shift mode: setup +3,309.5 ps SS, hold +32.1 ps SS, +10.9 ps FF | `runs/release_1_3.rst` |
 | Sustained throughput, every port and direction | 25.6 GB/s | 25.6 GB/s (`bench_port_gbps`) | bench `test=workload` |
 | Latency, empty queue | at most 12 cycles | 11 cycles | bench `test=latency` |
-| Bench runs | all pass | 16 of 16 bench items at each level | `runs/release_1_1.rst` |
-| Bench on synthesized and final netlists (gatesim) | every run passes | 24 of 24 at both levels | `runs/release_1_1.rst` |
-| DRC | no class beyond a stock block's | passes in the release run's draw at both levels and in three more draws of each (seeds 1 to 3): 47 of the partition's 234 windows a draw (about 81 distinct in the three), 548 of the top's 2,736 (about 897) | `runs/release_1_1.rst` |
-| Power at the workload, sustained window | -- | 46.75 mW a partition, 460.71 mW in all (1.1: 46.73 and 460.55 mW) | `runs/release_1_2.rst`, `runs/power_sustained_window.rst` |
-| Mutants, all modules / control | 85% / 70% | partition 93% / 95% (28 of 30, 19 of 20); top 97% / 95% (29 of 30, 19 of 20) | `runs/release_1_1.rst` |
-| Coverage, lines / branches | 90% / 90% | top 99.6% / 99.4%, partition 99.4% / 99.3% | `runs/release_1_1.rst` |
-| Partition utilization | 52% | 52.8% routed | `scripts/targets.tcl` |
+| Allocator service bound | a (source, class) pair that stays eligible is granted within 32 grants of its destination | longest wait 31 other grants (eight sources, four classes queued) | bench `+alloc_fair`, `runs/release_1_3_bench.rst` |
+| Bench runs | all pass | 12 of 12 runs at each level | `runs/release_1_3.rst` |
+| Bench on synthesized and final netlists (gatesim) | every run passes | 24 of 24 at each level (the 12 runs on the synthesized and on the final netlist) | `runs/release_1_3.rst` |
+| DRC | no class beyond a stock block's | no judged violation on the windows drawn: 47 of 234 (partition), 548 of 2,736 (top) | `runs/release_1_3.rst` |
+| Power at the workload, sustained window | -- | 46.81 mW a partition, 466.27 mW in all (460.71 mW in 1.2) | `runs/release_1_3.rst` |
+| Mutants, all modules / control | 85% / 70% | partition 93.3% (28 of 30, one set aside) / 95.0% (19 of 20); top 96.7% (29 of 30, one proved equivalent) / 95.0% (19 of 20) | `runs/release_1_3.rst` |
+| Coverage, lines / branches | 90% / 90% | partition 99.46% / 99.33%; top 99.58% / 99.43% | `runs/release_1_3.rst` |
+| Partition utilization | 52% | 53.1% routed | `scripts/targets.tcl` |
 | Top channels | at most 10 um | at most 8.16 um | `scripts/targets.tcl` |
-| SLVT share | at most 32% of cells | 0.8% partition, 4.6% over the whole block (final netlists) | `scripts/targets.tcl` |
-| Clock skew and insertion, partition | register skew at most 26.1 ps, SRAM pins within 40 ps, insertion at most 230 ps aimed (SS) | clk registers 313.7 to 338.8 ps SS, skew 25.1 ps SS, 12.6 ps FF; latest SRAM 371.5 ps; over registers and SRAM pins 57.8 ps SS, with the clock gates 97.7 ps SS, 60.5 ps FF; insertion aim missed (stock tree). ring_clk: 19.3 ps SS, 11.8 ps FF | `runs/release_1_1.rst` (`scripts/targets.tcl`), `runs/psb_port_clock_design.rst` |
-| Register skew on `clk`, the top's own registers | at most 40 ps at SS aimed | 49.5 ps SS, 33.6 ps FF, aim missed (29.8 ps SS in 1.0) | `runs/release_1_1.rst` |
-| Clock skew and insertion, top (flat, through the partitions) | at most 100 ps at SS aimed for `clk` over registers and SRAM pins | clk: 83.9 ps SS, 55.4 ps FF over registers and SRAM pins, aim met (75.8 ps in 1.0); with the clock gates' pins 180.8 ps SS, 122.7 ps FF; insertion 690.8 to 871.5 ps SS. ring_clk: 178.3 ps SS over registers, 263.7 ps with the gates (425.3 ps in 1.0) | `runs/release_1_1.rst` (`scripts/targets.tcl`) |
-| Clock-tree slew at every tree pin | at most 60 ps at every corner (`set_max_transition -clock_path`) | worst 52.2 ps SS, 40.1 ps FF (partition, 9,150 pins); 53.8 ps SS, 43.3 ps FF (top, 81,126 pins); none over | `runs/release_1_1.rst` (`scripts/targets.tcl`) |
+| SLVT share | at most 32% of cells | 0.6% partition, 4.8% over the whole block (final netlists) | `scripts/targets.tcl` |
+| Clock skew and insertion, partition | register skew at most 26.1 ps, SRAM pins within 40 ps, insertion at most 230 ps aimed (SS) | clk registers 325.5 to 358.0 ps SS, skew 32.5 ps SS, 17.0 ps FF; latest SRAM 406.7 ps; over registers and SRAM pins 81.2 ps SS, 45.0 ps FF, with the clock gates 121.4 ps SS, 73.9 ps FF; all three aims missed (stock tree). ring_clk registers 1.8 ps SS, 1.4 ps FF | `runs/release_1_3.rst` (`scripts/targets.tcl`, the flow's final report), `runs/psb_port_clock_design.rst` |
+| Register skew on `clk`, the top's own registers | at most 40 ps at SS aimed | 41.0 ps SS, 30.1 ps FF, aim missed by 1 ps (49.5 ps in 1.1 and 1.2) | `runs/release_1_3.rst` (the flow's final report) |
+| Clock skew and insertion, top (flat, through the partitions) | at most 100 ps at SS aimed for `clk` over registers and SRAM pins | clk: 108.2 ps SS, 59.3 ps FF over registers and SRAM pins, aim missed (84.7 ps in 1.2); with the clock gates' pins 204.4 ps SS, 127.4 ps FF; insertion 682.7 to 887.0 ps SS. ring_clk: 116.4 ps SS over registers, 211.0 ps with the gates | `runs/release_1_3.rst` (`scripts/targets.tcl`) |
+| Clock-tree slew at every tree pin | at most 60 ps at every corner (`set_max_transition -clock_path`) | worst 53.5 ps SS, 36.5 ps FF (partition, 9,150 pins); 57.1 ps SS, 46.2 ps FF (top, flat, 81,344 pins); none over | `runs/release_1_3.rst` (`scripts/targets.tcl`) |
 | Layers | partition to M6, top to M7, M8/M9 power | as set in the flow | `scripts/check_floorplan.tcl` |
-| Cells, partition | 25,000 planned, 50,000 limit; at most 3,000 hold buffers aimed | 24,574 synthesized (1.1), 33,040 placed with 520 spares (3,032 hold buffers, aim missed; 3,029 in 1.1, 6,935 in 1.0) | synthesis, `runs/release_1_2.rst`, `runs/hold_recovery.rst` |
-| Cells, top | 18,000 planned, 36,000 limit | 23,608 synthesized, 81,677 placed with 1,235 spares (12,442 hold buffers, 12,441 in 1.1, 13,837 in 1.0; fewer than 5,000 aimed, missed) | synthesis, `runs/release_1_2.rst`, `runs/hold_recovery.rst` |
-| Placed cells, whole block | about 218,000; at most 38,000 hold buffers aimed | 221,772 of logic, flops and clock gates in 1.2 (219,756 in 1.1), which the figure counts; 345,997 placed with the clock trees, repeaters, port and hold buffers and 5,395 spares (338,569 in 1.1, 372,068 in 1.0), 36,698 of them hold buffers (36,673 in 1.1, 69,317 in 1.0); taps, endcaps and fill on top (table in `doc/spec.rst`, "Placed cells", for 1.1) | `runs/cell_breakdown.rst`, `runs/release_1_2.rst` |
+| Cells, partition | 25,000 planned, 50,000 limit; at most 3,000 hold buffers aimed | 24,766 synthesized, 33,305 placed with 494 spares (3,451 hold buffers, aim missed; 3,032 in 1.2) | synthesis, `runs/release_1_3.rst` (`make cells`) |
+| Cells, top | 18,000 planned, 36,000 limit | 23,954 synthesized, 80,973 placed with 1,001 spares (11,673 hold buffers; fewer than 5,000 aimed, missed) | synthesis, `runs/release_1_3.rst` (`make cells`) |
+| Placed cells, whole block | about 218,000; at most 38,000 hold buffers aimed | 221,608 of logic, flops and clock gates, which the figure counts; 347,413 placed with the clock trees, repeaters, port and hold buffers and 4,953 spares, 39,281 of them hold buffers (aim missed; 36,698 in 1.2); taps, endcaps and fill on top | `runs/release_1_3.rst` (`make cells`) |
 | SRAMs | 80 | 80 (10 a partition) | `scripts/targets.tcl` |
-| Spare cells (release 1.2) | about 40 groups a partition, 100 at the top, about 1.5% of placed cells | 40 groups of 13 a partition (520 cells, 1.57%), 95 at the top (1,235, 1.51%); farthest logic row 32.2 um (partition), 93.5 um (top); 41.0 nW and 97.3 nW of leakage at TT | `runs/spare_cells.rst`, `runs/release_1_2.rst` |
-| ECO kept frozen (release 1.2) | partition: placement, clock tree, pins, pin order, outline; top: logic, placement, pins, outline | both pass; partition 999 cells added, 225 removed, 0 resized, 0 moved, 1,370 nets rerouted | `runs/release_1_2.rst` |
-| REVISION stepped in metal (rehearsal) | base layers, placement, pins, outline kept; equivalent to REVISION 2 | frozen, equiv and slack pass (+87.4 / +12.5 ps), 4 nets rerouted | `runs/release_1_2.rst` |
-| Static IR drop, partition | 0.5% at workload power | 0.40% VDD, 0.37% VSS | `runs/release_1_1.rst` |
-| Static IR drop, top | 1.9% at workload power | 1.55% VDD, 1.56% VSS, fed at the bumps | `runs/release_1_1.rst` |
-| Static IR drop at 1.25 times peak power, both levels added | 3% | 0.63% VDD, 0.68% VSS (top's worst at a partition's pins plus the partition's own worst); worst anywhere in the block 1.08% VDD, 1.14% VSS, the top's own (the same as 1.1) | `runs/release_1_2.rst`, `runs/ir_peak_1p25.rst` |
-| Memory BIST on the final netlists | all 80 SRAMs pass, a faulty one found | 80 pass; one stuck bit found at `mbist_fail` and in port 5's status register; a start with traffic queued is refused (typical-only SRAM models) | `runs/release_1_1.rst`, `runs/mbist_final_netlist.rst` |
+| Spare cells | about 40 groups a partition, 100 at the top, about 1.5% of placed cells | 38 groups of 13 a partition (494 cells, 1.58% of the cells placed before them, 1.48% of the final 33,305), 77 at the top (1,001 cells, 1.54% before, 1.24% of the final 80,973, since the top's routing stage adds its repeaters after them); farthest logic row 32.0 um (partition), 93.5 um (top); 38.9 nW and 78.9 nW of leakage at TT | `runs/release_1_3.rst` |
+| Static IR drop, partition | 0.5% at workload power | VDD 0.40%, VSS 0.37% (2.77 mV at the tracker SRAM) | `runs/release_1_3.rst` |
+| Static IR drop, top | 1.9% at workload power | VDD 1.56%, VSS 1.57% (11.0 mV at `u_port1`) | `runs/release_1_3.rst` |
+| Static IR drop at 1.25 times peak power, both levels added | 3% | VDD 0.63%, VSS 0.72% summed at the partition pins; worst point anywhere 1.06% VDD, 1.17% VSS | `runs/release_1_3.rst`, `runs/ir_peak_1p25.rst` |
+| Memory BIST on the final netlists | all 80 SRAMs pass, a faulty one found | all 80 pass; the stuck bit planted in port 5 is found | `runs/release_1_3.rst`, `runs/mbist_final_netlist.rst` |
 | Scan shift through every chain | all chains flush | 8 of 8 partition, 72 of 72 top | `scripts/scan_flush.py` |
 | Control outputs known after reset (four states) | none unknown | 14 of 14 partition, 38 of 38 top | `scripts/reset_bench.py` |
 
@@ -157,33 +138,25 @@ tools listed in `tools/README.rst`, which says which tool runs each step.
 | `make place-dolphin_psb` | top: synthesis, floorplan, grid, placement |
 | `make equiv-psb_port` | equivalence of the CI netlist with the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make eco-src` | release 1.2's sources: the 1.1 RTL, bench and constraints copied into `build/eco_src` with the patches of `eco/` |
-| `make eco-psb_port` | the partition's release 1.2 ECO on a copy of its routed 1.1 database, with GDS and views, in `build/psb_port_eco` |
-| `make compare-views` | the ECO'd partition's arcs and register latency against 1.1's at SS and FF |
-| `make eco-dolphin_psb` | the top's release 1.2 ECO (spares and the hold ECO) on a copy of its routed 1.1 database, in `build/dolphin_psb_eco` |
-| `make eco-psb_port-metal` | the rehearsed change in metal, REVISION 1 to 2, on the 1.2 partition |
-| `make signoff` | release 1.2: both levels rebuilt to GDS from the 1.1 RTL, both ECOs, the sign-off command on each ECO configuration, then the own checks, the IR drop at 1.25 times peak power and the memory BIST on the ECO'd layouts (`SIGNOFF_ARGS=--release` applies the release bars and plants the own-check faults; `--record`, in a run of its own, writes `runs/signoff.csv`); `make signoff-1.1` does the same for release 1.1's layouts |
-| `make handoff` | hand-off views of both levels with a manifest, each read back once (after `make signoff-build`); `make BUILD=build/release_1_2 handoff` for release 1.2's |
+| `make bench-src` | the project's bench: the locked bench of `tb/` with `bench/psb_tb.patch` applied, in `build/bench` |
+| `make signoff` | both levels built to GDS from the RTL, the sign-off command on each level, then the own checks, the IR drop at 1.25 times peak power and the memory BIST on the final layouts (`SIGNOFF_ARGS=--release` applies the release bars and plants the own-check faults; `--record`, in a run of its own, writes `runs/signoff.csv`) |
+| `make handoff` | hand-off views of both levels with a manifest, each read back once (after `make signoff-build`) |
 | `make cells` | placed cells of both levels by kind |
 
 `build/` is not part of the repository; make it a link to a cache folder if
 the results should outlive the checkout.
 
-CI (`make ci`) runs the bench, coverage and mutants at both levels and on
-release 1.2's patched partition (with a second mutant draw over the changed
-modules), and beside them the partition's flow through placement,
-equivalence and the early sign-off. On a fresh clone of 416400a with an empty
-HOME it took 19.7 minutes, niced beside the release run (`runs/ci_time.rst`);
-the mutants take most of it. The figures in the table name the run that
-made them; the partition figures come from its layout after the power-grid
-change, the top's from its final layout.
+CI (`make ci`) runs the bench, coverage and mutants at both levels, and
+beside them the partition's flow through placement, equivalence and the
+early sign-off (`runs/ci_time.rst` for its time). The figures in the table
+name the run that made them.
 
 ## RTL freeze
 
-The RTL is frozen at commit `1604d86` (assertions wait for a reset held over
-four edges), the last change that the first full pass called for. Both levels' layouts and
-sign-off runs are built from it. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit message.
+The RTL of release 1.3 is frozen at commit `2d18bf4`, which holds the
+release 1.2 change and the four mends. Both levels' layouts and sign-off runs
+are built from it. A later RTL change needs a reason from a report, a review
+or a failing test, given in its commit message.
 
 ## Documents
 
@@ -192,6 +165,6 @@ report, a review or a failing test, given in its commit message.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and what covers each
-- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain, their figures
-  and their listed misses
+- `doc/release_notes.rst`: what each release contains, its figures and its
+  listed misses
 - `runs/`: run records and their table
