@@ -62,5 +62,7 @@ CI runs the function checks of both levels on the project's bench
 (``make bench-src`` first), and release 1.2's patched partition leaves it. On
 a fresh clone of ``5a5d5e5`` with an empty HOME, run under ``nice -n 19``
 beside the release run's sign-off, ``.ci/run`` passed in about 14 minutes
-(from the clone at 13:34:15 to the log's last line at 13:48:23). Alone it was
-not timed.
+(from the clone at 13:34:15 to the log's last line at 13:48:23). On a fresh
+clone of ``aad5ed3``, which adds the 1.3 documents, with an empty HOME under
+``nice -n 10`` beside ``make handoff``, it passed in 973 s (16.2 minutes).
+Alone it was not timed.

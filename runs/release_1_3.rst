@@ -150,6 +150,10 @@ drc on 548 of the die's 2,736 windows, with no judged violation. The power of
 466.27 mW counts each partition at the 46.81 mW of its own run, so the top's
 own cells take 91.82 mW.
 
+``make handoff`` then wrote both levels' views from the release run's build
+on the clean tree of ``aad5ed3`` (documents only since ``5a5d5e5``) and read
+each back, passing.
+
 1.2 against 1.3
 ---------------
 
